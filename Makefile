@@ -36,7 +36,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan scan_replace pdn place ci-place check-floorplan check-floorplan-bad clean-flow FORCE
-.PHONY: ci bench early check-reset-x check-reset-x-bad check-scan check-scan-bad checks
+.PHONY: ci bench early check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-protocol-bad checks
 FORCE:
 
 $(FLOW_DIR)/reports $(FLOW_DIR)/logs:
@@ -89,6 +89,7 @@ place: $(FLOW_DIR)/3_place.odb
 
 # Clock tree, routing, ECO and GDS
 -include flow/backend.mk
+-include scripts/final_checks.mk
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -171,7 +172,21 @@ check-scan-bad: $(CHECKS)/scan_shift/yeppoon_chip_scan.v
 	done < $(SCAN_BAD)/expected.txt
 	@echo "scan_shift failed on the bad input as expected"
 
-checks: check-reset-x check-reset-x-bad check-scan check-scan-bad
+# The shift protocol assertion must fire when the control pins change 15 ns
+# after a rising edge, before the falling edge
+SCAN_PROTOCOL_BAD := tests/cases/scan_protocol_bad
+check-scan-protocol-bad: $(CHECKS)/scan_shift/yeppoon_chip_scan.v
+	@mkdir -p $(CHECKS)/scan_protocol_bad
+	@status=0; $(RUN) tclsh scripts/scan_shift/scan_shift.tcl -design $(DESIGN_JSON) -netlist $< \
+	    -control_phase 15.0 -out $(CHECKS)/scan_protocol_bad/run > $(CHECKS)/scan_protocol_bad/result.txt || status=$$?; \
+	  cat $(CHECKS)/scan_protocol_bad/result.txt; \
+	  if [ $$status -ne 1 ]; then echo "scan_shift ended with status $$status on the bad input, not 1"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(CHECKS)/scan_protocol_bad/result.txt || { echo "scan_shift missed: $$line"; exit 1; }; \
+	done < $(SCAN_PROTOCOL_BAD)/expected.txt
+	@echo "scan_shift failed on the bad protocol as expected"
+
+checks: check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-protocol-bad
 
 # Landing check: the README's test command
 ci: bench ci-place early checks

@@ -19,15 +19,15 @@ set_output_delay -clock clk_core -min 0.0 [all_outputs]
 set_output_delay -clock clk_core -max 10.0 [all_outputs]
 
 # rst_n and spi_cs_n reach the falling-edge spi_miso register only through
-# its clear. Released up to 10 ns before a rising edge, the clear is first
-# met by the falling edge after that rising edge, so recovery is checked
-# there and removal stays at the default edge.
+# its clear. The shift protocol lets them change only while clk_core is low
+# and at least 10 ns before it rises, so the clear is first met by the
+# falling edge after that rising edge. Recovery is checked there and removal
+# stays at the default edge. The scan shift simulation asserts the protocol.
 set_multicycle_path -setup 2 -from [get_ports {rst_n spi_cs_n}] -fall_to [get_clocks clk_core]
 set_multicycle_path -hold 1 -from [get_ports {rst_n spi_cs_n}] -fall_to [get_clocks clk_core]
 
 # scan_en reaches the same register through the reset bypass (RESET_B) and
-# through its scan mux (SCE). It also settles at least 10 ns before a rising
-# edge, and the falling-edge register first meets it at the falling edge
-# after that one, so its setup and recovery move there too.
+# through its scan mux (SCE). It follows the same protocol, so its setup and
+# recovery move to the falling edge after the next rising edge too.
 set_multicycle_path -setup 2 -from [get_ports scan_en] -fall_to [get_clocks clk_core]
 set_multicycle_path -hold 1 -from [get_ports scan_en] -fall_to [get_clocks clk_core]

@@ -194,9 +194,19 @@ chain holds about 1,250.
    ``ts3_data`` from 10 ns before to 10 ns after the rising edge, and
    strobe the previous response on ``out_data[0]`` .. ``[3]``, which is
    valid from 10 ns before each rising edge.
-3. Set ``scan_en`` low, observing the same 10 ns window, apply the
-   pattern's primary inputs, and give the capture pulse of ``clk_core``.
+3. Set ``scan_en`` low, apply the pattern's primary inputs, and give the
+   capture pulse of ``clk_core``.
 4. Repeat from step 2. The last unload needs one more pass of L cycles.
+
+``scan_en``, ``rst_n`` and ``spi_cs_n`` are stricter than the other inputs.
+They must change while ``clk_core`` is low and at least 10 ns before its
+next rising edge, that is between 20 and 30 ns into the 40 ns cycle. The
+``spi_miso`` register runs on the falling edge in test mode, and this window
+keeps it from meeting one of these pins as it changes. The shift-mode
+constraints time those paths to the falling edge after the next rising edge
+and rely on the window. The scan shift simulation drives a reset pulse and a
+capture cycle in this window before it shifts, and it fails when any of the
+three pins changes outside it.
 
 Before the patterns, a flush test shifts a repeating 0011 sequence through
 every chain for L + 4 cycles and checks that it appears at ``out_data[N]``

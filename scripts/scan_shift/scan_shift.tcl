@@ -21,6 +21,7 @@ set netlist ""
 set out_dir build/checks/scan_shift
 set time_limit 1800
 set seed 1
+set control_phase 25.0
 foreach {option value} $argv {
   switch -- $option {
     -design { set design_file $value }
@@ -29,6 +30,7 @@ foreach {option value} $argv {
     -out { set out_dir $value }
     -time_limit { set time_limit $value }
     -seed { set seed $value }
+    -control_phase { set control_phase $value }
     default { give_up "unknown option $option" }
   }
 }
@@ -151,7 +153,7 @@ run_step "Verilator build" $out_dir/build.log \
 set cycles [expr {2 * $scan_flops + 64}]
 set log $out_dir/scan_shift.log
 run_step "simulation" $log \
-  $build_dir/scan_shift +cycles=$cycles +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed
+  $build_dir/scan_shift +cycles=$cycles +seed=$seed +control_phase=$control_phase +verilator+rand+reset+2 +verilator+seed+$seed
 set text [read [open $log]]
 if {[regexp -line {^SCAN ERROR (.*)$} $text -> message]} {
   give_up "simulation: $message"
@@ -162,6 +164,15 @@ if {![regexp -line "^SCAN START cycles=$cycles " $text] || ![regexp -line {^SCAN
 
 # Judge
 set failures {}
+if {![regexp -line {^SCAN PROTOCOL changes=(\d+) violations=(\d+)$} $text -> control_changes violations]} {
+  give_up "simulation printed no shift protocol count, see $log"
+}
+if {$control_changes < 4} {
+  lappend failures "the reset and capture sequence changed the control pins only $control_changes times, not 4 or more"
+}
+if {$violations > 0} {
+  lappend failures "the shift protocol was broken $violations times (control pins changed outside the low phase of clk_core or later than 10 ns before its rising edge), see $log"
+}
 set table [list [format "%-5s %7s %7s %7s %8s %8s %9s %10s  %s" \
   chain flops falling lockups expected shifted compared mismatches trace]]
 for {set chain 0} {$chain < $chains} {incr chain} {

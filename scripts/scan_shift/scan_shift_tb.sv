@@ -10,12 +10,14 @@ module scan_shift_tb;
 
   int cycles;
   int seed;
+  real control_phase;
 
   // Pins
   logic       clk_core = 1'b0;
   logic       rst_n = 1'b1;
   logic       test_mode = 1'b1;
   logic       scan_en = 1'b1;
+  logic       spi_cs_n = 1'b1;
   logic [3:0] scan_in = '0;
 
   wire       irq;
@@ -60,7 +62,7 @@ module scan_shift_tb;
     .out_clk(out_clk),
     .out_ready(1'b1),
     .spi_sck(1'b0),
-    .spi_cs_n(1'b1),
+    .spi_cs_n(spi_cs_n),
     .spi_mosi(1'b0),
     .spi_miso(spi_miso),
     .clk_core(clk_core),
@@ -70,6 +72,55 @@ module scan_shift_tb;
   );
 
   always #(SHIFT_PERIOD / 2.0) clk_core = ~clk_core;
+
+  // Shift protocol
+  // scan_en, rst_n and spi_cs_n may change only while clk_core is low and
+  // at least 10 ns before its next rising edge. spi_miso's falling-edge
+  // register then first meets a change at the falling edge after that
+  // rising edge, which the shift mode's multicycle paths from these pins
+  // assume.
+  localparam real CONTROL_EARLIEST = SHIFT_PERIOD / 2.0;
+  localparam real CONTROL_LATEST = SHIFT_PERIOD - 10.0;
+  realtime last_rise = 0.0;
+  logic    protocol_armed = 1'b0;
+  int      control_changes = 0;
+  int      protocol_errors = 0;
+
+  always @(posedge clk_core) begin
+    last_rise = $realtime;
+    protocol_armed = 1'b1;
+  end
+
+  always @(rst_n or scan_en or spi_cs_n) begin
+    if (protocol_armed) begin
+      control_changes++;
+      if ($realtime - last_rise < CONTROL_EARLIEST || $realtime - last_rise > CONTROL_LATEST) begin
+        protocol_errors++;
+        $display("SCAN PROTOCOL VIOLATION at %0.3f ns, %0.3f ns after the rising edge: rst_n=%b scan_en=%b spi_cs_n=%b",
+                 $realtime, $realtime - last_rise, rst_n, scan_en, spi_cs_n);
+      end
+    end
+  end
+
+  // Reset and capture
+  // A reset pulse, then one capture cycle with the SPI select asserted,
+  // with every change at control_phase after a rising edge.
+  task automatic control_sequence();
+    @(posedge clk_core);
+    #(control_phase) rst_n = 1'b0;
+    repeat (2) @(posedge clk_core);
+    #(control_phase) rst_n = 1'b1;
+    @(posedge clk_core);
+    #(control_phase) begin
+      scan_en = 1'b0;
+      spi_cs_n = 1'b0;
+    end
+    @(posedge clk_core);
+    #(control_phase) begin
+      scan_en = 1'b1;
+      spi_cs_n = 1'b1;
+    end
+  endtask
 
   // Shift sequence
   // Zeros first flush whatever the flip-flops powered up with, so that each
@@ -90,6 +141,7 @@ module scan_shift_tb;
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("control_phase=%f", control_phase)) control_phase = 25.0;
     if (cycles <= 0) begin
       $display("SCAN ERROR no cycle count given");
       $finish;
@@ -108,6 +160,8 @@ module scan_shift_tb;
         sent[bit_index] = 4'($urandom);
       end
     end
+
+    control_sequence();
 
     @(posedge clk_core);
     #(SHIFT_PERIOD * 0.75);
@@ -148,6 +202,7 @@ module scan_shift_tb;
       $display("SCAN CHAIN %0d length=%0d inversions=%0d compared=%0d mismatches=%0d",
                chain, length[chain], parity[chain], compared[chain], mismatches[chain]);
     end
+    $display("SCAN PROTOCOL changes=%0d violations=%0d", control_changes, protocol_errors);
     $display("SCAN END");
     $finish;
   end
