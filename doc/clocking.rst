@@ -302,3 +302,67 @@ removal are timed. In ``shift`` ``scan_en`` is timed as an input with the
 10 and 30 ns window. The four scan chains run from ``ts0_data`` ..
 ``ts3_data`` to ``out_data[0]`` .. ``out_data[3]``, with lockup latches
 wherever a chain passes from one clock tree to another.
+
+Clock tree figures
+------------------
+
+On the final database we measure every clock of ``func`` at the slow and the
+fast corner, with the extracted parasitics and the constraints' derates. The
+insertion delay of a register is the latest arrival of the active edge at
+its clock pin, counted from the clock's edge at its port, so the clock pad is
+included. A register on the falling edge (the ``spi_miso`` flip-flop, some
+lockup latches) counts from the falling edge. Each register is counted under
+the clock that reaches it in ``func``. The registers of the stream and SPI
+domains also sit behind the test-mode clock muxes, but only their own clocks
+reach them there. ``out_clk`` is forwarded to its port and clocks no register.
+
+The macro lead is the mean insertion of a macro's partner registers less the
+arrival at its ``A_CLK``. The partners are the registers that launch into the
+macro's inputs and those that capture from its outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - bound
+   * - largest insertion of ``ts0_clk`` .. ``ts3_clk``
+     - slow and fast
+     - below 1.9 ns
+   * - largest insertion of ``spi_sck``
+     - slow
+     - below 5.0 ns
+   * - lead of each macro
+     - slow
+     - 0.3 to 0.7 ns
+   * - registers reached, ``out_clk`` aside
+     - slow and fast
+     - at least one per clock
+
+The stream data holds for 2 ns after the clock edge at the pins, and the
+clock takes its insertion delay to reach the receiver's flip-flops. Less
+50 ps of hold uncertainty and up to 50 ps for the flip-flop's own hold time,
+this leaves 1.9 ns for the stream clock's pad and tree. The data pad's delay
+only helps, so it is left out.
+
+For ``spi_miso``, half a period (20 ns) less the 10 ns output delay and the
+4.11 ns output pad leaves 5.89 ns. With about 0.9 ns for the flip-flop's
+clock-to-output and the 0.26 ns of setup uncertainty, the ``spi_sck`` pad and
+tree may take up to 5.0 ns at the slow corner. This bound only catches a tree
+that is far off. The flip-flop drives the long wire to its pad, and at that
+load and slew both it and the pad can be slower than these figures, so the
+path itself is closed by its slack at sign-off.
+
+The tree places each macro 0.5 ns ahead of its partners, and we accept 0.2 ns
+either way. At a lead of 0.3 ns the read path keeps 2.18 ns, and a data bit
+into ``A_DIN`` or ``A_BM`` needs 0.80 ns of launch and wire delay for hold.
+At 0.7 ns the paths into the macro lose 0.7 ns of setup, which the logic in
+front of it must make up.
+
+For each clock the check also lists the registers on port paths, which are
+those that a timed input reaches and those that launch a path to a timed
+output, with their count and spread. Sign-off's own clocks check holds their
+skew to its limits, so the check only reports it. ``make check-final`` runs
+the measurement with the keep-out and utilization checks and writes one
+table per corner (``build/checks/final/clocks_slow.txt`` and
+``clocks_fast.txt``).
