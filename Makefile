@@ -188,5 +188,14 @@ check-scan-protocol-bad: $(CHECKS)/scan_shift/yeppoon_chip_scan.v
 
 checks: check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-protocol-bad
 
+# The project's checks on the final chip, then the whole sign-off run
+.PHONY: final-checks signoff
+final-checks: $(FLOW_DIR)/6_final.gds
+	$(MAKE) check-final check-final-bad
+	$(MAKE) check-scan CHECKS=$(CHECKS)/final_scan SCAN_ODB=$(FLOW_DIR)/6_final.odb
+
+signoff: final-checks
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+
 # Landing check: the README's test command
 ci: bench ci-place early checks

@@ -45,8 +45,11 @@ route: $(FLOW_DIR)/5_2_route.odb
 $(STAMPS)/5_3_eco: $(STAMPS)/5_2_route FORCE
 	$(call stamp,$< flow/eco.tcl)
 
+# Two rounds, each extracted afresh at its end; the second repairs what the
+# first left on the extraction of its own result
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(FLOW_DIR)/5_2_route.odb
-	$(RUN) $(OPENROAD) -threads 8 -log $(FLOW_DIR)/logs/5_3_eco.log flow/eco.tcl > /dev/null
+	ECO_IN=5_2_route ECO_OUT=5_3_eco_1 $(RUN) $(OPENROAD) -threads 8 -log $(FLOW_DIR)/logs/5_3_eco_1.log flow/eco.tcl > /dev/null
+	ECO_IN=5_3_eco_1 ECO_OUT=5_3_eco $(RUN) $(OPENROAD) -threads 8 -log $(FLOW_DIR)/logs/5_3_eco.log flow/eco.tcl > /dev/null
 
 eco: $(FLOW_DIR)/5_3_eco.odb
 

@@ -1,8 +1,14 @@
-# Electrical and timing ECO on the routed yeppoon_chip, on its own extraction
+# One round of the electrical and timing ECO on the routed yeppoon_chip, on
+# its own extraction. ECO_IN names the routed database and its extraction
+# (ECO_IN.odb, ECO_IN_slow.spef, ECO_IN_fast.spef), ECO_OUT the result, which
+# is extracted again at the end for the next round.
 source flow/settings.tcl
 source flow/procs.tcl
 set out $::env(FLOW_DIR)
 set reports $out/reports
+set eco_in $out/$::env(ECO_IN)
+set eco_out $out/$::env(ECO_OUT)
+set tag $::env(ECO_OUT)
 set_thread_count 8
 
 # Slow and fast corners, with the macros' views in both
@@ -19,7 +25,7 @@ foreach lib [concat $cell_libs $pad_libs $macro_libs] {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $out/5_2_route.odb
+read_db $eco_in.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -34,14 +40,25 @@ set_routing_layers -signal $route_layers -clock $route_layers
 # first for those nets to fall back on, and the extraction then replaces
 # them on every routed net.
 estimate_parasitics -placement
-read_spef -corner slow $out/5_2_route.spef
-read_spef -corner fast $out/5_2_route.spef
+read_corner_spefs $eco_in
+
+# In shift and bist the stream and SPI domains run on clk_core, so their
+# crossings into the core domain become paths with hold checks that func
+# never sees (the u_rx1 FIFO's Gray pointer missed by 0.049 ns at the fast
+# corner in run trial_signoff). They are timed with test_mode held high.
+proc test_hold_slack {} {
+  set_case_analysis 1 [get_ports test_mode]
+  set slack [sta::worst_slack -min -scene fast]
+  set_case_analysis 0 [get_ports test_mode]
+  return $slack
+}
 
 proc slack_line {} {
   set fields {}
   foreach corner {slow fast} {
     lappend fields [format "%s setup %.3f hold %.3f" $corner [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
   }
+  lappend fields [format "test-mode fast hold %.3f" [test_hold_slack]]
   join $fields ", "
 }
 
@@ -70,22 +87,40 @@ proc has_violations {} {
       return 1
     }
   }
+  if {[test_hold_slack] < 0} {
+    return 1
+  }
   expr {[regexp -all { [1-9]} [electrical_line]] > 0}
 }
 
 # The forwarded out_clk mixes the corners' latencies in one session, so the
 # output bus's hold is left to sign-off, which loads one corner at a time.
 set_false_path -hold -to [get_ports {out_data* out_valid out_frame_start out_pipe_id* out_sig_strobe}]
+
+# The result is extracted again after the database is written, since
+# extraction drops the router's patches from the session
+proc finish_round {handle} {
+  write_db $::eco_out.odb
+  extract_corners $::eco_out
+  read_corner_spefs $::eco_out
+  puts $handle "after, extracted: [slack_line]"
+  puts $handle "after, extracted: [electrical_line]"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${::tag}_electrical_after.txt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 -scenes slow > $::reports/${::tag}_setup.txt
+  report_checks -path_delay min -group_path_count 10 -digits 3 -scenes fast > $::reports/${::tag}_hold.txt
+  close $handle
+  puts [read [open $::reports/${::tag}_summary.txt]]
+}
+
 set before [slack_line]
-set handle [open $reports/5_3_eco_summary.txt w]
+set handle [open $reports/${tag}_summary.txt w]
 puts $handle "before: $before"
 puts $handle "before: [electrical_line]"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_electrical_before.txt
 if {![has_violations]} {
   puts $handle "nothing to repair"
-  close $handle
   puts "ECO: nothing to repair ($before)"
-  write_db $out/5_3_eco.odb
+  finish_round $handle
   exit
 }
 
@@ -103,16 +138,79 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set signature([$net getName]) [net_signature $net]
 }
+# Decap cells by bins of 10 x 4 um, for clearance at legalisation
+set decap_bin_x [expr {10.0 * [$block getDbUnitsPerMicron]}]
+set decap_bin_y [expr {4.0 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set master_before([$inst getName]) $master
+  if {[string match sg13g2_decap* $master]} {
+    lassign [$inst getLocation] x y
+    lappend decap_bin([expr {int($x / $decap_bin_x)}],[expr {int($y / $decap_bin_y)}]) [$inst getName]
+  }
+}
 
-# The routed stage extracts at nominal RC, while the slow corner is signed
-# off at 1.12 times its capacitance, so the limits are kept 20% short of the
-# kit's and setup gets 0.3 ns of margin. The worst setup path read -0.15 ns
-# on the flow's extraction and -0.61 ns at sign-off.
+# The extraction read here has the slow and fast corners' capacitance, as at
+# sign-off. Nets that the repair reroutes are timed on placement estimates
+# until the next round's extraction, so the limits are kept 20% short of the
+# kit's and setup and hold get margins.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup_margin 0.3 -hold_margin 0.05
+repair_timing -setup_margin 0.15 -hold_margin 0.05
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports test_mode]
+
+# The decap cells fill a third of the free row space, so the legaliser may
+# find no site for new and resized cells in crowded rows (DPL-0036 in run
+# final_route). Should it fail, the decap cells in the bins around each new
+# or resized cell (reach 1: 10 to 20 um either side and about a row above
+# and below; reach 2: twice that) are removed and it tries again. Decap
+# cells carry no signal and nothing is routed to them.
+set grown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[info exists master_before($name)] && $master_before($name) eq $master} continue
+  if {[string match sg13g2_decap* $master] || [string match sg13g2_fill* $master]} continue
+  lappend grown $inst
+}
+proc clear_decaps {block grown reach} {
+  set removed 0
+  foreach inst $grown {
+    lassign [$inst getLocation] x y
+    set bx [expr {int($x / $::decap_bin_x)}]
+    set by [expr {int($y / $::decap_bin_y)}]
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+      for {set dy -$reach} {$dy <= $reach} {incr dy} {
+        set key [expr {$bx + $dx}],[expr {$by + $dy}]
+        if {![info exists ::decap_bin($key)]} continue
+        foreach name $::decap_bin($key) {
+          set victim [$block findInst $name]
+          if {$victim ne "NULL"} {
+            odb::dbInst_destroy $victim
+            incr removed
+          }
+        }
+        unset ::decap_bin($key)
+      }
+    }
+  }
+  return $removed
+}
 set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
+set decap_removed 0
+foreach reach {0 1 2} {
+  if {$reach > 0} {
+    incr decap_removed [clear_decaps $block $grown $reach]
+  }
+  if {![catch {detailed_placement} message]} break
+  puts "ECO: legalisation failed with $decap_removed decap cells removed: $message"
+  if {$reach == 2} {
+    error "ECO: no legal placement after clearing decap cells"
+  }
+}
+puts "ECO: [llength $grown] new or resized cells, $decap_removed decap cells removed beside them"
 
 # Wires of nets whose pins changed or moved are removed and routed again
 set touched 0
@@ -126,7 +224,7 @@ foreach net [$block getNets] {
   incr touched
 }
 global_route -end_incremental
-set route_args [list -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $reports/${tag}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rules again
@@ -134,14 +232,12 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/5_3_eco_antennas.txt
+check_antennas -report_file $reports/${tag}_antennas.txt
 global_connect
 fail_on_floating_supply
 
+puts $handle "decap cells removed beside new or resized cells: $decap_removed"
 puts $handle "touched nets: $touched"
 puts $handle "after, on estimates for the touched nets: [slack_line]"
 puts $handle "after, on estimates for the touched nets: [electrical_line]"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_electrical_after.txt
-close $handle
-puts [read [open $reports/5_3_eco_summary.txt]]
-write_db $out/5_3_eco.odb
+finish_round $handle

@@ -188,13 +188,16 @@ foreach {cell pin} [concat $tie_low $tie_high] {
   repair_tie_fanout -separation 1 $library/$cell/$pin
 }
 
-# Rows stop at the macro halos and at the keep-out
+# Rows stop at the macro halos and 1 um short of the keep-out, because the
+# cells' NWell reaches 0.16 um past their outline
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set row_stop_x [expr {[lindex $keepout_dbu 0] - round($keepout_row_margin * $dbu)}]
+set row_stop_y [expr {[lindex $keepout_dbu 1] - round($keepout_row_margin * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $keepout_dbu 1] || [$box xMax] <= [lindex $keepout_dbu 0]} continue
+  if {[$box yMax] <= $row_stop_y || [$box xMax] <= $row_stop_x} continue
   set site_dbu [[$row getSite] getWidth]
-  set sites [expr {([lindex $keepout_dbu 0] - [$box xMin]) / $site_dbu}]
+  set sites [expr {($row_stop_x - [$box xMin]) / $site_dbu}]
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]

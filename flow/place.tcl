@@ -77,6 +77,51 @@ foreach pad [$block getInsts] {
     set net $next
   }
 }
+
+# The other output pads (spi_miso, irq and the BIST flags) get the same
+# strong driver just inside the core, out of any macro's halo
+set margin [expr {round($macro_halo * $dbu)}]
+set inset [expr {round($output_stage_inset * $dbu)}]
+foreach pad [$block getInsts] {
+  if {[string match $output_stage_pads [$pad getName]] || ![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} continue
+  set c2p [$pad findITerm c2p]
+  set box [$pad getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y < [$core yMin]} {
+    set side south
+    set y [expr {[$core yMin] + $inset}]
+  } elseif {$y > [$core yMax]} {
+    set side north
+    set y [expr {[$core yMax] - $inset}]
+  } elseif {$x < [$core xMin]} {
+    set side west
+    set x [expr {[$core xMin] + $inset}]
+  } else {
+    set side east
+    set x [expr {[$core xMax] - $inset}]
+  }
+  foreach macro $macro_boxes {
+    if {$x < [$macro xMin] - $margin || $x > [$macro xMax] + $margin || $y < [$macro yMin] - $margin || $y > [$macro yMax] + $margin} continue
+    switch $side {
+      south { set y [expr {[$macro yMax] + 2 * $margin}] }
+      north { set y [expr {[$macro yMin] - 2 * $margin}] }
+      west { set x [expr {[$macro xMax] + 2 * $margin}] }
+      east { set x [expr {[$macro xMin] - 2 * $margin}] }
+    }
+  }
+  set net [$c2p getNet]
+  set driver_name [string map {u_pad_ pad_driver_} [$pad getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pad_driver_cell] $driver_name]
+  set driven [odb::dbNet_create $block ${driver_name}_x]
+  $c2p disconnect
+  $c2p connect $driven
+  [$buffer findITerm X] connect $driven
+  [$buffer findITerm A] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend pad_drivers $driver_name
+}
 puts "output stage: $moved cells moved beside their pads, [llength $pad_drivers] pad drivers"
 global_connect
 set_dont_touch [get_cells $pad_drivers]

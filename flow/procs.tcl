@@ -162,3 +162,37 @@ proc write_timing_reports {prefix} {
   puts $handle "setup_target_ns $::setup_target_ns [expr {[sta::worst_slack -max] >= $::setup_target_ns ? "met" : "missed"}]"
   close $handle
 }
+
+# Extraction with the kit's OpenRCX rules at nominal RC, written three times:
+# PREFIX.spef at nominal, PREFIX_slow.spef with capacitance 1.12 times and
+# PREFIX_fast.spef 0.88 times nominal, the spread of the slow and fast
+# extraction corners at sign-off. The scale goes into the C_UNIT line, which
+# the timer applies to every capacitance of the file.
+proc extract_corners {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $prefix.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in [open $prefix.spef]
+    set out [open ${prefix}_$corner.spef w]
+    set replaced 0
+    while {[gets $in line] >= 0} {
+      if {!$replaced && [regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $scale PF"
+        set replaced 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$replaced} {
+      error "extract_corners: no '*C_UNIT 1 PF' line in $prefix.spef"
+    }
+  }
+}
+
+# Both corners' extraction read into a session that defines slow and fast
+proc read_corner_spefs {prefix} {
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
+}

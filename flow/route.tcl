@@ -41,12 +41,11 @@ write_db $out/5_2_route.odb
 # the ECO stage may still mend them, so they stop nothing here.
 set markers [llength [regexp -all -inline -line {violation type} [read [open $reports/5_2_route_drc.rpt]]]]
 
-# Slow-corner setup on the flow's own extraction. Extraction drops the
-# router's patches, so it comes after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_2_route.spef
-read_spef $out/5_2_route.spef
+# Slow-corner setup on the flow's own extraction, with the slow corner's
+# capacitance. Extraction drops the router's patches, so it comes after the
+# database is written.
+extract_corners $out/5_2_route
+read_spef $out/5_2_route_slow.spef
 set handle [open $reports/5_2_route_summary.txt w]
 puts $handle "router_violations $markers"
 puts $handle [format "slow setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f" \

@@ -63,6 +63,7 @@ set channel_shares {a 140 s 260 b 140}
 set min_channel 100.0
 set fmap_gap 20.0
 set keepout_size 250.0
+set keepout_row_margin 1.0
 
 # Pad ring
 set io_length 180.0

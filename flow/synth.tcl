@@ -32,6 +32,12 @@ foreach path $kept_instances {
 
 # Generic synthesis, flattened
 synth -flatten -top $top -run :fine
+# Adders as Kogge-Stone trees. The scheduler's budget step is one cycle
+# and with the default Brent-Kung carry tree its 26-bit sign path missed
+# by 0.6 ns on the routed database of run final_route at the slow corner's
+# capacitance. Kogge-Stone took the path from 6.63 to 5.26 ns at synthesis
+# for 2,000 more cells, most of them in the scheduler.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v {t:$alu}
 synth -top $top -run fine:check
 chformal -remove
 delete t:\$print
