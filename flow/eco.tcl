@@ -155,25 +155,46 @@ foreach inst [$block getInsts] {
 # until the next round's extraction, so the limits are kept 20% short of the
 # kit's and setup and hold get margins.
 global_route -start_incremental
+# repair_design leaves a net under case analysis alone, and test_mode fans
+# out to every clock mux, clock gate and test pin mux, so its case analysis
+# is lifted while the nets are repaired (after the first round of run
+# closure_eco that net kept 20 slew misses).
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup_margin 0.15 -hold_margin 0.05
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports test_mode]
 
-# The decap cells fill a third of the free row space, so the legaliser may
-# find no site for new and resized cells in crowded rows (DPL-0036 in run
-# final_route). Should it fail, the decap cells in the bins around each new
-# or resized cell (reach 1: 10 to 20 um either side and about a row above
-# and below; reach 2: twice that) are removed and it tries again. Decap
-# cells carry no signal and nothing is routed to them.
+# Only new and resized cells may move: every other cell, decap included, is
+# locked while the legaliser runs. In the first try of run closure_eco it
+# moved cells by up to 220 um when it failed and tried again, and the
+# rerouted nets came out at several hundred fF. The decap cells abut
+# without the placement padding, so left free they are moved too.
+#
+# The decap cells fill a third of the free row space, so those in the bins
+# around each new or resized cell are removed first (reach 1: 10 to 20 um
+# either side and about a row above and below), and further out (reach 2
+# and 3) should the legaliser still fail. The first two tries move no cell
+# more than 60 um, and the last has the legaliser's own limit, since beside
+# the macros' data pins the rows are full of locked capture registers.
+# Decap cells carry no signal and nothing is routed to them.
 set grown {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[info exists master_before($name)] && $master_before($name) eq $master} continue
-  if {[string match sg13g2_decap* $master] || [string match sg13g2_fill* $master]} continue
+  set kept [expr {[info exists master_before($name)] && $master_before($name) eq $master}]
+  if {[string match sg13g2_decap* $master] || [string match sg13g2_fill* $master] || $kept} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $name
+    }
+    continue
+  }
   lappend grown $inst
+  set grown_at($name) [$inst getLocation]
 }
 proc clear_decaps {block grown reach} {
   set removed 0
@@ -200,14 +221,22 @@ proc clear_decaps {block grown reach} {
 }
 set_placement_padding -global -left $cell_padding -right $cell_padding
 set decap_removed 0
-foreach reach {0 1 2} {
-  if {$reach > 0} {
-    incr decap_removed [clear_decaps $block $grown $reach]
+foreach {reach limit} {1 {-max_displacement {60 20}} 2 {-max_displacement {60 20}} 3 {}} {
+  foreach inst $grown {
+    $inst setLocation {*}$grown_at([$inst getName])
+    $inst setPlacementStatus PLACED
   }
-  if {![catch {detailed_placement} message]} break
-  puts "ECO: legalisation failed with $decap_removed decap cells removed: $message"
-  if {$reach == 2} {
+  incr decap_removed [clear_decaps $block $grown $reach]
+  if {![catch {detailed_placement {*}$limit} message]} break
+  puts "ECO: legalisation failed at reach $reach with $decap_removed decap cells removed: $message"
+  if {$reach == 3} {
     error "ECO: no legal placement after clearing decap cells"
+  }
+}
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
   }
 }
 puts "ECO: [llength $grown] new or resized cells, $decap_removed decap cells removed beside them"
