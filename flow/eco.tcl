@@ -9,6 +9,14 @@ set reports $out/reports
 set eco_in $out/$::env(ECO_IN)
 set eco_out $out/$::env(ECO_OUT)
 set tag $::env(ECO_OUT)
+
+# ECO_MODE shift times the round by the shift mode's own constraints, where
+# scan_en reaches every RESET_B through the reset bypass and spi_miso's pad
+# has 10 ns, paths that the flow's constraints never see
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$eco_mode eq "shift"} {
+  set flow_sdc constraints/yeppoon_shift.sdc
+}
 set_thread_count 8
 
 # Slow and fast corners, with the macros' views in both
@@ -47,6 +55,9 @@ read_corner_spefs $eco_in
 # never sees (the u_rx1 FIFO's Gray pointer missed by 0.049 ns at the fast
 # corner in run trial_signoff). They are timed with test_mode held high.
 proc test_hold_slack {} {
+  if {$::eco_mode eq "shift"} {
+    return [sta::worst_slack -min -scene fast]
+  }
   set_case_analysis 1 [get_ports test_mode]
   set slack [sta::worst_slack -min -scene fast]
   set_case_analysis 0 [get_ports test_mode]
@@ -96,6 +107,35 @@ proc has_violations {} {
 # The forwarded out_clk mixes the corners' latencies in one session, so the
 # output bus's hold is left to sign-off, which loads one corner at a time.
 set_false_path -hold -to [get_ports {out_data* out_valid out_frame_start out_pipe_id* out_sig_strobe}]
+
+# repair_design judges a net on the extraction but buffers it on its own
+# estimate, which put the capture registers' long read nets under the
+# limit, and 11 of them stayed at 318 fF against 300 after two rounds in
+# run closure_eco. A driver still over its capacitance limit takes the next
+# drive strength of its cell.
+proc upsize_overloaded_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set upsized 0
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [lindex $line 0]
+    if {[string match u_pad_*/pad $pin]} continue
+    set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $pin_object] != 1} {
+      error "ECO: cannot find the pin $pin of the capacitance report"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin_object]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} continue
+    set stronger [[ord::get_db] findMaster $stem[expr {$strength * 2}]]
+    if {$stronger eq "NULL"} continue
+    $inst swapMaster $stronger
+    incr upsized
+  }
+  puts "ECO: $upsized drivers over their capacitance limit upsized"
+}
 
 # The result is extracted again after the database is written, since
 # extraction drops the router's patches from the session
@@ -159,13 +199,20 @@ global_route -start_incremental
 # out to every clock mux, clock gate and test pin mux, so its case analysis
 # is lifted while the nets are repaired (after the first round of run
 # closure_eco that net kept 20 slew misses).
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup_margin 0.15 -hold_margin 0.05
-set_case_analysis 1 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports test_mode]
+if {$eco_mode eq "shift"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  upsize_overloaded_drivers
+  repair_timing -setup -setup_margin 0.15
+} else {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  upsize_overloaded_drivers
+  repair_timing -setup_margin 0.15 -hold_margin 0.05
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Only new and resized cells may move: every other cell, decap included, is
 # locked while the legaliser runs. In the first try of run closure_eco it
