@@ -152,8 +152,8 @@ yet is marked as planned.
        1,995 x 1,550 um today. Floorplan, sections Utilization and Core and
        die.
      - the floorplan check in CI on the placed design (expected routed
-       utilization 51.89%); the routed run's ``utilisation_pct`` of
-       51.71% in run trial_signoff
+       utilization 51.86%); sign-off's ``utilisation_pct`` of 52.04% in
+       run closure_signoff, and ``make final-checks`` on the same database
    * - DR-13
      - 10 pF is above the output pads' Liberty limit (2.63 pF at the slow
        corner, 4.53 at typical, 9.69 at fast), so every output pad failed
@@ -163,9 +163,10 @@ yet is marked as planned.
      - Each output pad's ``pad`` pin is listed as a macro pin with the board
        load as the reason, and the output budgets use both delays. Clocking,
        sections Output clock and phase and Budgets at the pins.
-     - sign-off's electrical check in run trial_signoff, which held the
-       19 listed pad pins to their delay tables, and the output budgets
-       at all three corners, which the output bus met there
+     - sign-off's electrical check in runs trial_signoff and
+       closure_signoff, which held the 19 listed pad pins to their delay
+       tables, and the output budgets at all three corners, which the
+       output bus met in both
 
 Second review
 -------------

@@ -30,6 +30,23 @@ set macro_boxes [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   $inst getBBox
 }]
+# A buffer between a pad's input and the net that drove it
+proc add_pad_driver {pad x y} {
+  set block [ord::get_db_block]
+  set c2p [$pad findITerm c2p]
+  set net [$c2p getNet]
+  set driver_name [string map {u_pad_ pad_driver_} [$pad getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_driver_cell] $driver_name]
+  set driven [odb::dbNet_create $block ${driver_name}_x]
+  $c2p disconnect
+  $c2p connect $driven
+  [$buffer findITerm X] connect $driven
+  [$buffer findITerm A] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $driver_name
+}
+
 set moved 0
 set pad_drivers {}
 foreach pad [$block getInsts] {
@@ -45,18 +62,8 @@ foreach pad [$block getInsts] {
 
   # A strong driver right at the pad input, since the pin mux cells in front
   # of the pads are single-drive gates
-  set c2p [$pad findITerm c2p]
-  set net [$c2p getNet]
-  set driver_name [string map {u_pad_ pad_driver_} [$pad getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pad_driver_cell] $driver_name]
-  set driven [odb::dbNet_create $block ${driver_name}_x]
-  $c2p disconnect
-  $c2p connect $driven
-  [$buffer findITerm X] connect $driven
-  [$buffer findITerm A] connect $net
-  $buffer setLocation $stage_x $stage_y
-  $buffer setPlacementStatus PLACED
-  lappend pad_drivers $driver_name
+  set net [[$pad findITerm c2p] getNet]
+  lappend pad_drivers [add_pad_driver $pad $stage_x $stage_y]
 
   for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
     set driver [driver_of $net]
@@ -110,17 +117,7 @@ foreach pad [$block getInsts] {
       east { set x [expr {[$macro xMin] - 2 * $margin}] }
     }
   }
-  set net [$c2p getNet]
-  set driver_name [string map {u_pad_ pad_driver_} [$pad getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pad_driver_cell] $driver_name]
-  set driven [odb::dbNet_create $block ${driver_name}_x]
-  $c2p disconnect
-  $c2p connect $driven
-  [$buffer findITerm X] connect $driven
-  [$buffer findITerm A] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend pad_drivers $driver_name
+  lappend pad_drivers [add_pad_driver $pad $x $y]
 }
 puts "output stage: $moved cells moved beside their pads, [llength $pad_drivers] pad drivers"
 global_connect

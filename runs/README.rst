@@ -17,7 +17,17 @@ trial_place_3              placement    -0.008    -0.008    -0.655    n/a       
 trial_route                ECO, GDS     +0.029    n/a       +0.061    0         0      749,959     51.71
 trial_signoff              sign-off     -0.606    see rec.  -0.049    0         6,404  749,959     51.71
 final_route                route        -0.144    -0.571    -0.194    0         0      761,921     52.02
+closure_eco                ECO, GDS     +0.087    0.000     +0.052    0         0      773,562     52.04
+closure_signoff            sign-off     -0.490    see rec.  +0.052    0         0      773,562     52.04
+eco3_timing                sign-off     +0.080    0.000     +0.054    0         n/a    see rec.    n/a
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
+
+From closure_eco on, the flow's slow corner reads the extraction with
+sign-off's 1.12 times the capacitance, so its figures are comparable with
+sign-off's. The closure_signoff row is the sign-off command's: its WNS is
+the worst over every mode (shift recovery; func and bist met), and its DRC
+count is the kit's deck. eco3_timing is a partial sign-off run (slack,
+clocks, electrical, equiv) of a copy with the shift-mode ECO round.
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -40,3 +50,13 @@ Records
 * `Route with the closure fixes <final_route.rst>`_ (final_route): the
   fixes through detailed routing, and the ECO's legalisation beside the
   decap cells.
+* `Adder trees at synthesis <synth_adders.rst>`_: Kogge-Stone adders for
+  the scheduler's budget step.
+* `Closure run with the ECO on extracted corners <closure_eco.rst>`_
+  (closure_eco): the flow with sign-off's extraction corners, the ECO's
+  locked legalisation, and the GDS.
+* `Whole sign-off run of the closure run <closure_signoff.rst>`_
+  (closure_signoff, eco3_timing): the verdict in every mode and corner, and
+  the shift-mode ECO round tried on a copy.
+* `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
+  die.

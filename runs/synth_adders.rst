@@ -40,6 +40,8 @@ way (``flow/synth.tcl``). The path still shows ABC's ripple-like stages
 with a buffer after every second gate, so the tree does not survive
 mapping whole.
 
-Not checked here: the path after placement and routing, which the next
-full run gives, and the cell count against the plan, which goes into the
-cell count record with that run.
+In run closure_eco the synthesised netlist had 45,901 cells. The
+floorplan removed 10,709 ABC buffers and two are tie cells, which leaves
+35,190 logic cells, 13.5% over the planned 31,000 (7.7% before the change).
+After routing, the budget step no longer led the setup report, and func
+closed at +0.087 ns at sign-off (run closure_signoff).

@@ -9,33 +9,37 @@ to a separate T2 modulator over a byte bus with a forwarded 57.5 MHz clock. The
 chip has about 33,000 logic cells with scan and eight SRAM macros inside a
 60-pad ring, and it is implemented flat as one level, `yeppoon_chip`.
 
-<img src="runs/trial_route.png" width="360" alt="routed yeppoon_chip with seal ring and fill">
+<img src="runs/closure_eco.png" width="360" alt="routed yeppoon_chip with seal ring and fill">
 
-The design is **not signed off**. The first whole sign-off run on the routed,
-filled chip with its seal ring (run `trial_signoff`, RTL of commit `af36a31`)
-ended in SIGNOFF FAIL with 19 checks passed, LVS among them. The fixes that
-followed are in the flow but have not been through sign-off yet: the latest
-run (`final_route`) routed them with no router violation and stopped in the
-ECO stage, whose legaliser found no room beside the decap cells, since cut to
-a third of the free row space. Every open item stands in `signoff/pending`
-with its figure.
+The design is **not signed off**. The latest whole sign-off run, on the
+routed and filled chip with its seal ring from run `closure_eco` (RTL of
+commit `3f09b41`, flow of commit `37d4d61`), ended in SIGNOFF FAIL with 23
+checks passed, DRC and LVS among them. Func and bist close at every corner.
+What still fails is the shift mode's recovery and `spi_miso` output at the
+slow corner, eleven capture registers 18 fF over their capacitance limit,
+one clock pin's slew, and the run record, each with its figure in
+`signoff/pending`. The flow now has a third ECO round, timed by the shift
+mode, and upsizes drivers over their capacitance limit. On a copy of the
+same database these closed slack in every mode and corner (partial
+sign-off run `eco3_timing`), but they have not been through a whole run
+yet.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup | 8.696 ns, slow corner, every mode | func -0.606 ns, shift -20.75 ns | run trial_signoff |
-| hold | every mode, slow and fast corners | -0.049 ns (shift and bist, fast) | run trial_signoff |
-| size | about 31,000 cells with scan | 33,383 logic cells, 5,993 scan flops (7.7% over, see the record) | runs cell_count, trial_signoff |
+| core clock, setup | 8.696 ns, slow corner, every mode | func and bist met; shift recovery -0.490 ns from `scan_en`, `spi_miso` output -0.152 ns | run closure_signoff |
+| hold | every mode, slow and fast corners | met (+0.052 ns) | run closure_signoff |
+| size | about 31,000 cells with scan | 35,190 logic cells, 5,993 scan flops (13.5% over, see the records) | runs cell_count, synth_adders |
 | allocation | at most 1,024 cycles (four lanes) | 695 in the workload, 823 worst case by analysis | bench workload, specification |
 | packer | one 32-bit word per cycle | 1.0 | bench workload |
 | frame tick to first signaling byte | at most 9 cycles (8 in simulation) | 6 | bench workload |
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
-| scan chains | 4, balanced within 5% | 1,499 / 1,498 / 1,498 / 1,498, shift simulation passes | make check-scan |
-| utilization | 52% routed | 51.71% signed-off run, 52.02% latest route | runs trial_signoff, final_route |
-| static IR drop | at most 3% per rail | 0.73% (8.7 mV), at 75.5 mW | run trial_signoff |
-| keep-out | 250 x 250 um, no cells or routing | empty and blocked on every layer | make check-floorplan |
-| DRC, LVS | clean | LVS 27 of 27; DRC 6,404 markers of fill spacing and density | run trial_signoff |
+| scan chains | 4, balanced within 5% | 1,499 / 1,498 / 1,498 / 1,498, shift simulation passes on the final netlist | make final-checks, run closure_eco |
+| utilization | 52% routed | 52.04% | make final-checks, run closure_eco |
+| static IR drop | at most 3% per rail | 1.50% (17.96 mV), at 75.98 mW | run closure_signoff |
+| keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks, run closure_eco |
+| DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | run closure_signoff |
 
 The runs are recorded in [runs/](runs/README.rst).
 
@@ -55,12 +59,23 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the lock, the design and the testbench, the
-flow through placement with the floorplan and scan checks, the sign-off
-command's early check of the constraints on the placed database, the
-four-state reset check and the scan shift simulation, each check also on a bad
-input that it must fail. `make place` runs the flow alone; every stage reruns
-when the content of its inputs changes.
+It runs the sign-off command on the lock, the design, the testbench, coverage
+and mutants, the flow through placement with the floorplan and scan checks,
+the sign-off command's early check of the constraints on the placed database,
+the four-state reset check and the scan shift simulation with its shift
+protocol, each check also on a bad input that it must fail. `make gds` runs
+the flow to the filled GDS, and every stage reruns when the content of its
+inputs changes. `make signoff` runs the project's checks on the final chip
+(`make final-checks`: keep-out on the database and the GDS, utilization,
+clock insertion delay and macro lead, and the scan shift on the final
+netlist, each also on a bad input) and then the whole sign-off run.
+
+## RTL freeze
+
+The RTL is frozen at commit `3f09b41`. The runs since then ask for no RTL
+change: every remaining miss is in the layout. The outline that gives 52%
+is recorded in [runs/freeze.rst](runs/freeze.rst). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Contents
 
@@ -71,6 +86,6 @@ when the content of its inputs changes.
 | `model/`, `tb/` | reference model and the self-checking testbench, own SRAM models with a fault hook |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist`, and the flow's own |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks: floorplan, four-state reset, scan shift |
+| `scripts/` | the project's own checks: floorplan, four-state reset, scan shift, final keep-out, utilization and clocks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run records |
