@@ -91,7 +91,6 @@ set margin [expr {round($macro_halo * $dbu)}]
 set inset [expr {round($output_stage_inset * $dbu)}]
 foreach pad [$block getInsts] {
   if {[string match $output_stage_pads [$pad getName]] || ![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} continue
-  set c2p [$pad findITerm c2p]
   set box [$pad getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
