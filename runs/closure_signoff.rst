@@ -67,7 +67,24 @@ budget step and the stream FIFOs' Gray pointers in test mode. The flow's
 own extraction now reads what sign-off reads: the ECO's shift round
 started from exactly sign-off's -0.490 ns.
 
-The run's setup slack at the slow corner was +0.087 ns in func and bist and
+Worst slack by mode and corner, as the run gives it (ns):
+
+======  ====================  ==========  ==========
+mode    corner                setup       hold
+======  ====================  ==========  ==========
+func    slow_1p08V_125C       +0.087      +0.057
+func    typ_1p20V_25C         +3.436      +0.061
+func    fast_1p32V_m40C       +3.552      +0.052
+shift   slow_1p08V_125C       -0.490      +0.057
+shift   typ_1p20V_25C         +3.621      +0.061
+shift   fast_1p32V_m40C       +5.605      +0.052
+bist    slow_1p08V_125C       +0.087      +0.057
+bist    typ_1p20V_25C         +2.205      +0.061
+bist    fast_1p32V_m40C       +2.923      +0.052
+======  ====================  ==========  ==========
+
+The setup column counts recovery and output budgets too, so shift's slow
+figure is the recovery from ``scan_en``. The run's setup slack at the slow corner was +0.087 ns in func and bist and
 -0.490 ns in shift, and hold +0.052 ns at the fast corner in every mode.
 The flow's own reading after the ECO was +0.087 ns as well. Other figures:
 utilization 52.04%, cell area 773,560 um2, 45,877 synthesised cells, power
