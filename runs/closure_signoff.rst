@@ -93,9 +93,13 @@ latency 2.69 ns and port skew 0.72 ns.
 
 The mutant survivors are the two reset-less registers of the earlier run
 (``u_rx1.bit_count_reg``, ``u_time.pps_event_reg``) and a new one: the
-history macro's BIST write enable inverted at ``A_BIST_WEN``. The bench's
-fault runs do not tell that mutant from a good design, so the BIST test
-needs a case that fails on it.
+history macro's BIST write enable inverted at ``A_BIST_WEN``. The port
+then writes the march's expected data on every read and returns it, so
+the march passed. The bench's SRAM model now stops the run on a BIST
+access that reads and writes in one cycle, which March C- never issues,
+and in the CI run of commit ``2b8e9c4`` the mutants check caught that
+mutant (in ``test=bist_fault``) and left only the two reset-less
+registers.
 
 Shift-mode ECO round on a copy
 ------------------------------
