@@ -97,7 +97,7 @@ history macro's BIST write enable inverted at ``A_BIST_WEN``. The port
 then writes the march's expected data on every read and returns it, so
 the march passed. The bench's SRAM model now stops the run on a BIST
 access that reads and writes in one cycle, which March C- never issues,
-and in the CI run of commit ``2b8e9c4`` the mutants check caught that
+and in a clean run of ``make ci`` at commit ``2b8e9c4`` the mutants check caught that
 mutant (in ``test=bist_fault``) and left only the two reset-less
 registers.
 
