@@ -277,6 +277,20 @@ step phases take twice as long. With eight lanes two lanes serve a pipe and
 test one and two blocks ahead in the same cycle, so a pipe can take two blocks
 per cycle. The granted blocks are the same in every case.
 
+Size
+~~~~
+
+The planned size is about 31,000 cells with scan at four lanes. The size
+ceiling of the sign-off limits is 62,000 cells, twice the planned size,
+because synthesis settings alone move the count by about half. At the RTL
+freeze synthesis gives 35,190 logic cells at four lanes, ABC's buffers not
+counted (run synth_adders): 13.5% over the plan. The first full synthesis was
+7.7% over (run cell_count), with the scheduler the largest unit at about
+10,400 cells; the Kogge-Stone adders that its budget step needs to meet
+115 MHz at the slow corner added 1,985 cells more. Two lanes would take about
+420 cells off but exceed the allocation limit of 1,024 cycles, so the design
+keeps four.
+
 Frame-map entry
 ~~~~~~~~~~~~~~~
 

@@ -32,6 +32,7 @@ the data group, and the two supply pairs beside the keep-out). The
 floorplan check of ``make ci`` passes on the placed database of this run
 and places every pad on its side.
 
-The locked limits do not carry the outline. It is recorded here with the
-commit it rests on, and the floorplan derives it from the same settings
-each time, so a change in the cell area shows up in these figures.
+The sign-off limits carry the outline as a goal on the die area: 6,427,000
+to 6,429,000 um2 around the 2,824.80 x 2,275.56 um die (6,428,002 um2). The
+floorplan derives it from the same settings each time, so a change in the
+cell area shows up in these figures and fails that goal.
