@@ -23,7 +23,7 @@ endef
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 STAMPS := $(FLOW_DIR)/stamps
-SETTINGS := flow/settings.tcl flow/procs.tcl
+SETTINGS := flow/settings.tcl flow/procs.tcl flow/layer_rc.tcl
 SDC := $(wildcard constraints/*.sdc)
 
 # Each stage reruns when the content of its inputs changes, not their dates:

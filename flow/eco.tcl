@@ -37,7 +37,7 @@ read_db $eco_in.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-source $rc_script
+set_layer_parasitics {slow fast}
 set_dont_use [lsearch -all -inline -not -glob $dont_use sg13g2_dlygate*]
 set route_layers [join $signal_layers -]
 set_routing_layers -signal $route_layers -clock $route_layers

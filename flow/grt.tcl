@@ -23,7 +23,7 @@ read_db $out/4_cts.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-source $rc_script
+set_layer_parasitics {slow fast}
 set_dont_use [lsearch -all -inline -not -glob $dont_use sg13g2_dlygate*]
 
 # Signal and clock layers end at Metal5. Metal2 and Metal3 carry most of the

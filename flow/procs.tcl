@@ -16,7 +16,32 @@ proc load_stage {odb} {
   read_db $odb
   set_dont_use [get_lib_cells -quiet $::dont_use]
   read_flow_sdc
-  source $::rc_script
+  set_layer_parasitics {}
+}
+
+# Wire RC for the estimates, fitted to the extraction of a routed run. The
+# capacitance takes each corner's extraction scale, as at sign-off. With no
+# corners defined the slow corner's values apply.
+proc set_layer_parasitics {corners} {
+  source $::layer_rc_file
+  set scales {slow 1.12 fast 0.88}
+  if {![llength $corners]} {
+    set corners {{}}
+  }
+  foreach corner $corners {
+    set scale [dict get $scales [expr {$corner eq "" ? "slow" : $corner}]]
+    set where [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    dict for {layer values} $layer_rc_nominal {
+      lassign $values resistance capacitance
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$where
+    }
+    dict for {via resistance} $via_res_nominal {
+      set_layer_rc -via $via -resistance $resistance {*}$where
+    }
+    lassign $signal_rc_nominal resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$where
+    set_wire_rc -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$where
+  }
 }
 
 # A constraint whose object list comes back empty would silently constrain
@@ -148,6 +173,26 @@ proc fail_on_illegal_macros {} {
   if {[llength $problems]} {
     error "illegal macro placement:\n[join $problems \n]"
   }
+}
+
+proc write_clock_slew_report {file} {
+  set handle [open $file w]
+  puts $handle [format "%-10s %7s %6s  %s" clock slew_ns pins worst_pin]
+  foreach clock {clk_core ts0_clk ts1_clk ts2_clk ts3_clk spi_sck} {
+    set worst 0.0
+    set worst_pin ""
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts $handle [format "%-10s %7.3f %6d  %s" $clock $worst [llength $pins] $worst_pin]
+  }
+  close $handle
+  puts [read [open $file]]
 }
 
 proc write_timing_reports {prefix} {

@@ -23,6 +23,7 @@ set cell_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set pad_libs [list $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 set macro_libs [lmap master $macro_masters { string cat $sram_dir/lib/${master}_slow_1p08V_125C.lib }]
 set rc_script $platform_dir/setRC.tcl
+set layer_rc_file flow/layer_rc.tcl
 
 set flow_sdc constraints/yeppoon_flow.sdc
 
