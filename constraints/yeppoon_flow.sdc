@@ -28,3 +28,9 @@ set_false_path -setup -from [get_ports scan_en] -to [get_clocks {ts0_clk ts1_clk
 
 source [file join [file dirname [info script]] yeppoon_ports.sdc]
 source [file join [file dirname [info script]] yeppoon_async.sdc]
+
+# Clock pins may see 150 ps of slew at the typical corner at sign-off, and
+# the flow times the slow corner. On run closure_eco the worst clock pin, at
+# the end of a long wire, read 283 ps at slow and 236 ps at typical, so the
+# flow's limit is 1.2 times the typical one.
+set_max_transition -clock_path 0.18 [all_clocks]

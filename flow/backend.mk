@@ -57,10 +57,14 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 
 # Filler cells, final database and DEF
 $(STAMPS)/6_finish: $(STAMPS)/5_3_eco FORCE
-	$(call stamp,$< flow/finish.tcl)
+	$(call stamp,$< flow/finish.tcl flow/clock_slew.tcl)
 
+# Worst clock-pin slew per clock at the typical and slow corners as well
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/6_finish | $(FLOW_DIR)/5_3_eco.odb
 	$(RUN) $(OPENROAD) -log $(FLOW_DIR)/logs/6_finish.log flow/finish.tcl > /dev/null
+	for corner in typ slow; do \
+	  CLOCK_SLEW_CORNER=$$corner $(RUN) $(OPENROAD) -log $(FLOW_DIR)/logs/6_clock_slew_$$corner.log flow/clock_slew.tcl > /dev/null || exit 1; \
+	done
 
 finish: $(FLOW_DIR)/6_final.odb
 

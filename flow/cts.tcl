@@ -21,7 +21,7 @@ foreach lib $fast_libs {
 }
 read_db $out/3_place.odb
 read_flow_sdc
-source $rc_script
+set_layer_parasitics {slow fast}
 
 # Hold repair needs the delay cells that synthesis is kept from using
 set_dont_use [lsearch -all -inline -not -glob $dont_use sg13g2_dlygate*]
@@ -373,6 +373,42 @@ foreach cell [get_cells -quiet clkbuf_*] {
 }
 puts "$split_nets clock nets split to the fanout limit"
 
+# The tree builder leaves a register that no cluster takes on a branch net
+# beside that net's buffers, a level short of its neighbours and as far as
+# 515 um from the driver (u_adapt1.wr_data_reg[14], with 236 ps of slew at
+# typical in run closure_signoff). Each such register gets a buffer of the
+# branch's own master beside it, which puts it on the leaf level.
+set branch_sinks {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_leaf_* $name] || !([string match clkbuf_* $name] || [string match clock_split* $name])} continue
+  set net [[driver_of_inst $inst] getNet]
+  set master ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $load_master]} {
+      set master $load_master
+    } elseif {![string match sg13g2_inv_* $load_master]} {
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$master ne ""} {
+    foreach pin $sinks {
+      lappend branch_sinks [list [$net getName] $master $pin]
+    }
+  }
+}
+set leveled 0
+foreach sink $branch_sinks {
+  lassign $sink net_name master pin
+  insert_buffer -buffer_cell $master -net [sta::find_net $net_name] -load_pins [sta::find_pin $pin] \
+    -location [pin_location $pin] -buffer_name clock_leaf${leveled}_buf -net_name clock_leaf$leveled
+  incr leveled
+}
+puts "$leveled registers on branch nets given a leaf buffer"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_root [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
@@ -578,6 +614,7 @@ write_slack_summary $reports/4_cts_summary.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/4_cts_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/4_cts_hold_fast.txt
 report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 > $reports/4_cts_hold_slow.txt
+write_clock_slew_report $reports/4_cts_clock_slew.txt
 report_design_area
 
 write_db $out/4_cts.odb

@@ -18,6 +18,64 @@ set_propagated_clock [all_clocks]
 # keep GatPoly above its 15% minimum, which the next full run must confirm.
 analyze_power_grid -net VDD
 insert_decap -target_cap 60000 -cells {sg13g2_decap_8 2 sg13g2_decap_4 1} -net VDD
+
+# The timing ECO adds and resizes cells mostly beside the macros' data pins
+# and the capture registers. In run closure_eco nine of them found no site
+# there among the decap cells, and the legaliser moved them far. Decap is
+# kept out of a band in front of each macro's pin edge and from around each
+# capture register, so that those cells legalise where repair puts them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_band [expr {round(35.0 * $dbu)}]
+set register_reach_x [expr {round(10.0 * $dbu)}]
+set register_reach_y [expr {round($row_height * $dbu)}]
+set free_boxes {}
+foreach inst [macro_instances] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MY}} {
+    lappend free_boxes [list [$box xMin] [expr {[$box yMin] - $pin_band}] [$box xMax] [$box yMin]]
+  } else {
+    lappend free_boxes [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_band}]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match *.u_port.rdata* [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend free_boxes [list [expr {[$box xMin] - $register_reach_x}] [expr {[$box yMin] - $register_reach_y}] \
+    [expr {[$box xMax] + $register_reach_x}] [expr {[$box yMax] + $register_reach_y}]]
+}
+
+# Boxes by bins of 20 um, for the overlap test
+set bin [expr {20 * $dbu}]
+foreach box $free_boxes {
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      lappend free_bin($bx,$by) $box
+    }
+  }
+}
+set decap_removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_decap* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set nearby {}
+  foreach x [list [$box xMin] [$box xMax]] {
+    set key [expr {$x / $bin}],[expr {[$box yMin] / $bin}]
+    if {[info exists free_bin($key)]} {
+      lappend nearby {*}$free_bin($key)
+    }
+  }
+  foreach free $nearby {
+    lassign $free x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      odb::dbInst_destroy $inst
+      incr decap_removed
+      break
+    }
+  }
+}
+puts "$decap_removed decap cells kept clear of the macros' pin edges and the capture registers"
 global_connect
 
 set route_layers [join $signal_layers -]
