@@ -36,7 +36,7 @@ define stamp
 endef
 
 .PHONY: synth floorplan scan_replace pdn place ci-place check-floorplan check-floorplan-bad clean-flow FORCE
-.PHONY: ci bench early check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-protocol-bad checks
+.PHONY: ci bench early check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-protocol-bad check-spi-select-bad checks
 FORCE:
 
 $(FLOW_DIR)/reports $(FLOW_DIR)/logs:
@@ -186,7 +186,9 @@ check-scan-protocol-bad: $(CHECKS)/scan_shift/yeppoon_chip_scan.v
 	done < $(SCAN_PROTOCOL_BAD)/expected.txt
 	@echo "scan_shift failed on the bad protocol as expected"
 
-checks: check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-protocol-bad
+include scripts/bench_checks.mk
+
+checks: check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-protocol-bad check-spi-select-bad
 
 # The project's checks on the final chip, then the whole sign-off run
 .PHONY: final-checks signoff
