@@ -114,14 +114,17 @@ ci-place: place check-floorplan check-floorplan-bad
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# Sign-off command: lock, design and testbench on the RTL
+# Sign-off command: lock, design, testbench, coverage and mutants on the RTL
 SIGNOFF := signoff run signoff/yeppoon_chip.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
-CI_CHECKS ?= lock,design,bench,coverage,mutants,goals
+CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,goals
+BENCH_JOBS ?= $(SIGNOFF_JOBS)
 
-bench:
-	$(SIGNOFF) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rtl
+# The outline's goal is judged on the placed database, since the die is
+# fixed from the floorplan on
+bench: $(FLOW_DIR)/3_place.odb
+	$(SIGNOFF) --only $(CI_CHECKS) -D final_dir=$(FLOW_DIR) -D final_odb=3_place.odb -j $(BENCH_JOBS) --out $(SIGNOFF_OUT)/rtl
 
 # Constraints of every mode and corner on the placed database
 early: $(FLOW_DIR)/3_place.odb
@@ -196,8 +199,33 @@ final-checks: $(FLOW_DIR)/6_final.gds
 	$(MAKE) check-final check-final-bad
 	$(MAKE) check-scan CHECKS=$(CHECKS)/final_scan SCAN_ODB=$(FLOW_DIR)/6_final.odb
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: final-checks
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
 
 # Landing check: the README's test command
-ci: bench ci-place early checks
+#
+# The RTL checks run beside the flow through placement, and then the sign-off
+# run on the RTL and the checks on the placed design run side by side. Every
+# part has a fixed thread count, 15 cores in all. The flow keeps its own 8
+# because placement depends on it, the sign-off run takes 7 and each other
+# job on the placed design 2.
+CI_BENCH_JOBS ?= 7
+CI_RTL_CHECKS := check-reset-x check-reset-x-bad check-spi-select-bad
+CI_PLACED_JOBS ?= 4
+CI_EARLY_JOBS ?= 2
+CI_LOGS := build/ci
+
+# The second make takes the RTL checks as done (-o), so that every other
+# target of checks still runs. A lane's log is printed when the lane ends.
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) -j 1 -k $(CI_RTL_CHECKS) > $(CI_LOGS)/rtl.log 2>&1 & rtl=$$!; \
+	{ $(MAKE) place && $(MAKE) -j $(CI_PLACED_JOBS) -k --output-sync=target --no-print-directory bench ci-place early checks \
+	    $(addprefix -o ,$(CI_RTL_CHECKS)) BENCH_JOBS=$(CI_BENCH_JOBS) SIGNOFF_JOBS=$(CI_EARLY_JOBS); } > $(CI_LOGS)/placed.log 2>&1 & placed=$$!; \
+	rtl_status=0; wait $$rtl || rtl_status=$$?; \
+	cat $(CI_LOGS)/rtl.log; echo "ci: RTL lane ended with status $$rtl_status after $$SECONDS s"; \
+	placed_status=0; wait $$placed || placed_status=$$?; \
+	cat $(CI_LOGS)/placed.log; echo "ci: flow and placed-design lane ended with status $$placed_status after $$SECONDS s"; \
+	[ $$rtl_status -eq 0 ] && [ $$placed_status -eq 0 ]

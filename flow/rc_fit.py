@@ -9,7 +9,9 @@ that the flow sources for its parasitic estimates.
         --run closure_eco --out flow/layer_rc.tcl --report fit.txt
 
 With --check flow/layer_rc.tcl it writes no values and reports the longest
-nets with that file's estimate instead of a new fit.
+nets with that file's estimate instead of a new fit. With --compare A B it
+only compares two estimate files (global route, say, by the platform's
+values and by the fitted ones) with the extraction, by routed length.
 """
 
 import argparse
@@ -172,15 +174,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--estimate", required=True)
+    parser.add_argument("--estimate")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out")
     parser.add_argument("--check")
+    parser.add_argument("--compare", nargs=2)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     routes = read_def(args.def_file)
     extracted = read_spef(args.spef)
+    if args.compare:
+        compare(args, routes, extracted)
+        return
+    if not args.estimate:
+        sys.exit("rc_fit: give --estimate")
     estimate = read_estimate(args.estimate)
 
     # Nets with wire on the signal layers, found in all three
@@ -274,6 +282,31 @@ def write_report(args, nets, cap, res, signal_cap, signal_res, estimate, extract
         for name, route, length in sorted(nets, key=lambda net: -net[2])[:12]:
             handle.write(f"{name[:40]:40} {length:10.0f} {estimate[name] * 1e3:9.1f} "
                          f"{est_length[name] * signal_cap * 1e3:9.1f} {extracted[name][0] * 1e3:10.1f}\n")
+
+
+def compare(args, routes, extracted):
+    first, second = (read_estimate(path) for path in args.compare)
+    rows = []
+    for name, route in routes.items():
+        if name in extracted and name in first and name in second:
+            rows.append((sum(route["length"].values()), name, first[name], second[name], extracted[name][0]))
+    if len(rows) < 1000:
+        sys.exit(f"rc_fit: only {len(rows)} nets matched for the comparison")
+    rows.sort(reverse=True)
+    with open(args.report, "w") as handle:
+        handle.write(f"run {args.run}: estimate over extraction, wire capacitance summed by routed length\n")
+        handle.write(f"{'routed um':>14} {'nets':>6} {'first':>7} {'second':>7}\n")
+        for low, high in ((200, 400), (400, 800), (800, 1600), (1600, 10000)):
+            chosen = [row for row in rows if low <= row[0] < high]
+            if not chosen:
+                continue
+            total = sum(row[4] for row in chosen)
+            handle.write(f"{low:6d} to {high:5d} {len(chosen):6d} {sum(row[2] for row in chosen) / total:7.3f} "
+                         f"{sum(row[3] for row in chosen) / total:7.3f}\n")
+        handle.write(f"\n{'net':32} {'routed um':>10} {'first fF':>9} {'second fF':>9} {'extracted':>10}\n")
+        for length, name, one, two, real in rows[:10]:
+            handle.write(f"{name[:32]:32} {length:10.0f} {one * 1e3:9.1f} {two * 1e3:9.1f} {real * 1e3:10.1f}\n")
+    print(open(args.report).read())
 
 
 if __name__ == "__main__":

@@ -5,10 +5,11 @@ patience = 4
 
 [vars]
 final_dir = "build/flow"
+final_odb = "6_final.odb"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "$final_dir/6_final.odb"
+odb = "$final_dir/$final_odb"
 gds = "$final_dir/6_final.gds"
 
 # Pad views beside the kit's corners
