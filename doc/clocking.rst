@@ -366,3 +366,13 @@ skew to its limits, so the check only reports it. ``make check-final`` runs
 the measurement with the keep-out and utilization checks and writes one
 table per corner (``build/checks/final/clocks_slow.txt`` and
 ``clocks_fast.txt``).
+
+Every clock pin may see at most 150 ps of slew at the typical corner. The
+tree builder can leave a register that no sink cluster takes on a branch
+net beside the leaf buffers, one level short and at the end of a long wire,
+so the tree stage gives each such register a buffer of the branch's master
+beside it. The flow's constraints hold clock paths to 0.18 ns at the slow
+corner, 1.2 times the typical limit, which is the ratio of a pin at the end
+of a long wire. The flow writes the worst clock-pin slew of each clock from
+the ECO's extraction at both corners (``reports/6_clock_slew_typ.txt`` and
+``6_clock_slew_slow.txt``).

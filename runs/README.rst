@@ -20,6 +20,8 @@ final_route                route        -0.144    -0.571    -0.194    0         
 closure_eco                ECO, GDS     +0.087    0.000     +0.052    0         0      773,562     52.04
 closure_signoff            sign-off     -0.490    see rec.  +0.052    0         0      773,562     52.04
 eco3_timing                sign-off     +0.080    0.000     +0.054    0         n/a    see rec.    n/a
+closure_clean              ECO, GDS     +0.168    0.000     +0.052    0         0      773,355     52.03
+closure_clean_signoff      sign-off     +0.034    0.000     +0.052    0         0      773,355     52.03
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -28,6 +30,9 @@ sign-off's. The closure_signoff row is the sign-off command's: its WNS is
 the worst over every mode (shift recovery; func and bist met), and its DRC
 count is the kit's deck. eco3_timing is a partial sign-off run (slack,
 clocks, electrical, equiv) of a copy with the shift-mode ECO round.
+closure_clean_signoff is the whole sign-off run of closure_clean, which
+passed: its WNS is shift's ``spi_miso`` output at slow (func and bist
++0.168 ns).
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -58,5 +63,9 @@ Records
 * `Whole sign-off run of the closure run <closure_signoff.rst>`_
   (closure_signoff, eco3_timing): the verdict in every mode and corner, and
   the shift-mode ECO round tried on a copy.
+* `Closure by class on a clean rebuild <closure_clean.rst>`_
+  (closure_clean): wire RC fitted to the extraction, leaf buffers for
+  registers on tree branch nets, decap clear of the ECO's sites, and the
+  whole sign-off run of the result (closure_clean_signoff).
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

@@ -6,40 +6,37 @@ are adapted and queued, a packer builds short-FEC baseband frames, and a
 scheduler decides for every interleaving frame how many FEC blocks each pipe
 gets. An output formatter sends the signaling, the frame map and the BB frames
 to a separate T2 modulator over a byte bus with a forwarded 57.5 MHz clock. The
-chip has about 33,000 logic cells with scan and eight SRAM macros inside a
+chip has about 35,000 logic cells with scan and eight SRAM macros inside a
 60-pad ring, and it is implemented flat as one level, `yeppoon_chip`.
 
-<img src="runs/closure_eco.png" width="360" alt="routed yeppoon_chip with seal ring and fill">
+<img src="runs/closure_clean.png" width="360" alt="routed yeppoon_chip with seal ring and fill">
 
-The design is **not signed off**. The latest whole sign-off run, on the
-routed and filled chip with its seal ring from run `closure_eco` (RTL of
-commit `3f09b41`, flow of commit `37d4d61`), ended in SIGNOFF FAIL with 23
-checks passed, DRC and LVS among them. Func and bist close at every corner.
-What still fails is the shift mode's recovery and `spi_miso` output at the
-slow corner, eleven capture registers 18 fF over their capacitance limit,
-one clock pin's slew, and the run record, each with its figure in
-`signoff/pending`. The flow now has a third ECO round, timed by the shift
-mode, and upsizes drivers over their capacitance limit. On a copy of the
-same database these closed slack in every mode and corner (partial
-sign-off run `eco3_timing`), but they have not been through a whole run
-yet.
+The design is **signed off**. The whole sign-off run on the routed and
+filled chip with its seal ring from run `closure_clean` (RTL of commit
+`3f09b41`, flow of commit `2be4c27`, built from an empty flow folder) ended
+in SIGNOFF PASS, with every mode at the slow, typical and fast corners, and
+`signoff/pending` is empty. Its figures are in `runs/signoff.csv`, which
+the sign-off command's record check compares each later run with, and in
+[runs/closure_clean.rst](runs/closure_clean.rst).
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup | 8.696 ns, slow corner, every mode | func and bist met; shift recovery -0.490 ns from `scan_en`, `spi_miso` output -0.152 ns | run closure_signoff |
-| hold | every mode, slow and fast corners | met (+0.052 ns) | run closure_signoff |
-| size | about 31,000 cells with scan | 35,190 logic cells, 5,993 scan flops (13.5% over, see the records) | runs cell_count, synth_adders |
+| core clock, setup | 8.696 ns, slow corner, every mode | met: func and bist +0.168 ns, shift +0.034 ns (`spi_miso` output; recovery from `scan_en` +0.180 ns) | run closure_clean_signoff |
+| hold | every mode, slow and fast corners | met (+0.052 ns) | run closure_clean_signoff |
+| clock-pin slew | at most 150 ps at typical | 54.8 ps | run closure_clean_signoff |
+| size | about 31,000 cells with scan | 35,190 logic cells, 5,993 scan flops (13.5% over, see the specification's Size section) | runs cell_count, synth_adders |
 | allocation | at most 1,024 cycles (four lanes) | 695 in the workload, 823 worst case by analysis | bench workload, specification |
 | packer | one 32-bit word per cycle | 1.0 | bench workload |
 | frame tick to first signaling byte | at most 9 cycles (8 in simulation) | 6 | bench workload |
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
-| scan chains | 4, balanced within 5% | 1,499 / 1,498 / 1,498 / 1,498, shift simulation passes on the final netlist | make final-checks, run closure_eco |
-| utilization | 52% routed | 52.04% | make final-checks, run closure_eco |
-| static IR drop | at most 3% per rail | 1.50% (17.96 mV), at 75.98 mW | run closure_signoff |
-| keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks, run closure_eco |
-| DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | run closure_signoff |
+| scan chains | 4, balanced within 5% | 1,499 / 1,498 / 1,498 / 1,498, shift simulation passes on the final netlist | make final-checks, run closure_clean |
+| utilization | 52% routed | 52.03% | run closure_clean_signoff |
+| outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | run closure_clean_signoff |
+| static IR drop | at most 3% per rail | 1.50% (17.97 mV), at 76.10 mW | run closure_clean_signoff |
+| keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks, run closure_clean |
+| DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | run closure_clean_signoff |
 
 The runs are recorded in [runs/](runs/README.rst).
 
@@ -59,23 +56,47 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the lock, the design, the testbench, coverage
-and mutants, the flow through placement with the floorplan and scan checks,
-the sign-off command's early check of the constraints on the placed database,
-the four-state reset check and the scan shift simulation with its shift
-protocol, each check also on a bad input that it must fail. `make gds` runs
-the flow to the filled GDS, and every stage reruns when the content of its
-inputs changes. `make signoff` runs the project's checks on the final chip
-(`make final-checks`: keep-out on the database and the GDS, utilization,
-clock insertion delay and macro lead, and the scan shift on the final
-netlist, each also on a bad input) and then the whole sign-off run.
+It runs the flow through placement with the floorplan and scan checks, the
+sign-off command on the lock, the design, the testbench, coverage, mutants
+and the outline's goal on the placed database, the sign-off command's early
+check of the constraints, the four-state reset check, the scan shift
+simulation with its shift protocol and the testbench's SPI select
+assertion, each check also on a bad input that it must fail. The RTL checks
+run beside the flow, and the sign-off run and the checks on the placed
+design then run side by side. Every part has a fixed thread count, 15 cores
+in all, and the flow keeps its own 8, so the placed database is the one
+that `make place` builds. Each lane writes its log to `build/ci/`, which is
+printed when the lane ends, and `make ci` fails when either lane fails.
+
+`make gds` runs the flow to the filled GDS, and every stage reruns when the
+content of its inputs changes. `make signoff` runs the project's checks on
+the final chip (`make final-checks`: keep-out on the database and the GDS,
+utilization, clock insertion delay and macro lead, and the scan shift on
+the final netlist, each also on a bad input) and then the whole sign-off
+run, about 75 minutes on 8 threads; `make signoff SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv` after a change that moves its figures.
 
 ## RTL freeze
 
-The RTL is frozen at commit `3f09b41`. The runs since then ask for no RTL
-change: every remaining miss is in the layout. The outline that gives 52%
-is recorded in [runs/freeze.rst](runs/freeze.rst). A later RTL change needs a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit `3f09b41`, and the chip was signed off at it.
+The outline that gives 52% is recorded in [runs/freeze.rst](runs/freeze.rst)
+and is a goal of the sign-off limits. A later RTL change needs a reason from
+a report, a review or a failing test.
+
+## Known weaknesses
+
+- Two mutants survive, the lost resets of `u_rx1.bit_count_reg` and
+  `u_time.pps_event_reg`: no output can differ, for the reasons in
+  [runs/closure_clean.rst](runs/closure_clean.rst). The bars allow them
+  (28 of 30 caught).
+- An RTL bench run from a random start with seed 2 fails the first ID read
+  after reset in `test=spi` and `test=sched`. No sign-off check runs the RTL
+  from random starts, and the gate-level runs from random starts pass. The
+  cause has not been traced.
+- The ECO upsizes drivers over their capacitance limit, but every cell has
+  the kit's default limit of 0.3 pF, so this clears no capacitance miss by
+  itself. The ECO's legaliser still moves some new cells up to 100 um in
+  the full channel between the `u_q0` and `u_q1` macros.
 
 ## Contents
 
