@@ -67,6 +67,8 @@ design then run side by side. Every part has a fixed thread count, 15 cores
 in all, and the flow keeps its own 8, so the placed database is the one
 that `make place` builds. Each lane writes its log to `build/ci/`, which is
 printed when the lane ends, and `make ci` fails when either lane fails.
+A fresh clone at commit `6f3380e` with an empty HOME passed `.ci/run` in
+8.1 minutes on an otherwise idle machine.
 
 `make gds` runs the flow to the filled GDS, and every stage reruns when the
 content of its inputs changes. `make signoff` runs the project's checks on
