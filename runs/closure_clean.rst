@@ -134,8 +134,12 @@ of the queues' logic rather than decap::
 
 In closure_eco the same round moved 264 cells by 3,160 um in all, with a
 largest move of 98 um. The bands thus cut the decap removed in the ECO
-from 6,075 to 2,875 cells but not the moves, which need free rows in that
-channel.
+from 6,075 to 2,875 cells but not the moves. On the routed database of
+this run, the rows of the channel between ``u_q0`` and ``u_q1`` (784 x
+141 um) hold 59.2% logic and 21.2% decap: the bands cover 35 um from each
+macro, so the middle of the channel still holds decap. Keeping decap out
+of the whole channel between facing macros is the next step, which this
+run did not try.
 
 The ECO upsizes a driver still over its capacitance limit after
 ``repair_design`` (five drivers in the first round, four in the second).
