@@ -2,7 +2,7 @@ Closure by class on a clean rebuild
 ===================================
 
 This run took the RTL of commit ``3f09b41`` through the flow of commit
-``2be4c27`` from an empty ``build/``, every stage at 8 threads. Against run
+``2be4c27`` from an empty flow folder, every stage at 8 threads. Against run
 closure_eco it changes four things, each in the stage where its miss
 arose: wire RC fitted to the extraction for every estimate, a leaf buffer
 for registers that the tree builder left on branch nets, decap kept clear
@@ -233,8 +233,19 @@ tree), IR drop 1.50% (17.97 mV), clock latency 2.67 ns, port skew 0.72 ns,
 DRC 0 with density, LVS 27 of 27, gatesim 24 of 24, coverage 99.3% of
 lines and 98.7% of branches, and 28 of 30 mutants.
 
-A second copy of the repository, cloned at commit ``2be4c27`` into an
-empty folder, rebuilt the chip with ``make gds``: its ``6_final.odb`` is
+The decap bands were written into the route stage while this run was
+still placing, so the route and ECO stages ran with them but their stamps
+held the earlier content. The two stamps were set to the scripts' content
+by hand before ``make final-checks``, which then reran only the finish and
+GDS steps. A second copy of the repository, cloned at commit ``2be4c27``
+into an empty folder, rebuilt the chip with ``make gds``: its ``6_final.odb`` is
 byte for byte the same as this run's, and its GDS differs only in the dates
 of the library and cell headers (340 of 10,369,301 records, all BGNLIB and
-BGNSTR).
+BGNSTR). In that clone, with ``runs/signoff.csv`` of this run pulled in at
+commit ``6f3380e``, ``make signoff`` ran the final checks and the whole
+sign-off run, which ended::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS yeppoon_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 52 minutes on an otherwise idle machine.

@@ -15,7 +15,9 @@ The design is **signed off**. The whole sign-off run on the routed and
 filled chip with its seal ring from run `closure_clean` (RTL of commit
 `3f09b41`, flow of commit `2be4c27`, built from an empty flow folder) ended
 in SIGNOFF PASS, with every mode at the slow, typical and fast corners, and
-`signoff/pending` is empty. Its figures are in `runs/signoff.csv`, which
+`signoff/pending` is empty. A fresh clone at commit `6f3380e` rebuilt the
+same final database with `make gds`, and its `make signoff` ended in
+SIGNOFF PASS with the record check too. Its figures are in `runs/signoff.csv`, which
 the sign-off command's record check compares each later run with, and in
 [runs/closure_clean.rst](runs/closure_clean.rst).
 
@@ -75,7 +77,7 @@ content of its inputs changes. `make signoff` runs the project's checks on
 the final chip (`make final-checks`: keep-out on the database and the GDS,
 utilization, clock insertion delay and macro lead, and the scan shift on
 the final netlist, each also on a bad input) and then the whole sign-off
-run, about 75 minutes on 8 threads; `make signoff SIGNOFF_ARGS=--record`
+run, 52 minutes on 8 threads on an otherwise idle machine; `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv` after a change that moves its figures.
 
 ## RTL freeze
