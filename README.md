@@ -15,9 +15,10 @@ The design is **signed off**. The whole sign-off run on the routed and
 filled chip with its seal ring from run `closure_clean` (RTL of commit
 `3f09b41`, flow of commit `2be4c27`, built from an empty flow folder) ended
 in SIGNOFF PASS, with every mode at the slow, typical and fast corners, and
-`signoff/pending` is empty. A fresh clone at commit `6f3380e` rebuilt the
-same final database with `make gds`, and its `make signoff` ended in
-SIGNOFF PASS with the record check too. Its figures are in `runs/signoff.csv`, which
+`signoff/pending` is empty. A fresh clone at commit `2be4c27` rebuilt the
+same final database with `make gds`, and once it had pulled the record
+(commit `6f3380e`), its `make signoff` ended in SIGNOFF PASS with the
+record check too. Its figures are in `runs/signoff.csv`, which
 the sign-off command's record check compares each later run with, and in
 [runs/closure_clean.rst](runs/closure_clean.rst).
 
