@@ -172,8 +172,10 @@ Keep-out
 --------
 
 The keep-out is the 250 x 250 um square at the north-east core corner,
-x = 1,745 to 1,995 um and y = 1,300 to 1,550 um. It is 62,500 um2, 2.0% of
-the core. It is a placement blockage and a routing blockage on every layer,
+at x = 1,854.80 to 2,104.80 um and y = 1,299.80 to 1,549.80 um from the
+core's origin in the final database of run closure_clean (its die
+coordinates are in the integration notes). It is 62,500 um2, 1.9% of the
+core. It is a placement blockage and a routing blockage on every layer,
 power grid included, so no straps, rails or vias enter it. The core power
 ring runs outside the core and passes it on the outside.
 

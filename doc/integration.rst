@@ -81,6 +81,28 @@ library is characterised at those corners with the I/O supply at 3.0, 3.3
 and 3.6 V. Every supply pad
 must be bonded, because each side's pair feeds the core ring on that side.
 
+In the whole sign-off run closure_clean_signoff the chip drew 76.10 mW on
+the bench's workload run (``test=workload``) in ``func`` at the typical
+corner: 22.0 mW in the pads, 30.0 mW in the clock tree and 0.7 mW in the
+macros. The static IR drop with ideal supplies at the pads
+was 1.50% (18.0 mV) on ``VDD`` and 1.40% (16.8 mV) on ``VSS``, against a
+limit of 3% per rail. The pads' own current is not in these figures.
+
+Keep-out
+--------
+
+The fuse bank and process monitor take the 250 x 250 um square at the
+north-east corner of the core. In die coordinates of the final database
+(run closure_clean) it spans x = 2,214.80 to 2,464.80 um and y = 1,662.68
+to 1,912.68 um, and its north and east edges are the core's. It is a
+placement blockage and a routing obstruction on every routing layer from
+Metal1 to TopMetal2, so no cell, signal wire, power strap, rail or via lies
+inside. The standard-cell rows stop 1 um short of it, the power grid stage
+fails if any grid shape lies inside, and the core ring passes outside the
+core. The GDS fill leaves the square empty, and ``make final-checks``
+checks that no cell, wire, pin or fill shape lies inside on the database
+and that the GDS holds nothing there but the kit's marker layers.
+
 Clocks
 ------
 
