@@ -63,6 +63,11 @@ Every input pad is ``sg13g2_IOPadIn`` and every output pad
 ``sg13g2_IOPadOut30mA``. Directions, clocks and timing windows are tabled in
 the interface description.
 
+The pad list gives each of the 60 pad sites in order along its side, with
+its signal, direction, pad cell and the centre of its bond pad in die
+coordinates. It is generated from the final database by ``make pad-list``,
+and the copy in this documentation comes from run closure_clean.
+
 Supplies
 --------
 

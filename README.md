@@ -18,7 +18,14 @@ in SIGNOFF PASS, with every mode at the slow, typical and fast corners, and
 `signoff/pending` is empty. A fresh clone at commit `2be4c27` rebuilt the
 same final database with `make gds`, and once it had pulled the record
 (commit `6f3380e`), its `make signoff` ended in SIGNOFF PASS with the
-record check too. Its figures are in `runs/signoff.csv`, which
+record check too.
+
+One requirement is **not met**. The project's read-path check finds 43 of
+the 432 SRAM output bits reaching their capture registers through
+long-wire repeaters, where the specification asks that every functional
+read land directly in its capture register. The placer left those capture
+flops 240 to 530 um from their macro pins. The miss stands in
+`signoff/pending` (row `read_path`) and needs a new flow run. Its figures are in `runs/signoff.csv`, which
 the sign-off command's record check compares each later run with, and in
 [runs/closure_clean.rst](runs/closure_clean.rst).
 
@@ -34,6 +41,7 @@ the sign-off command's record check compares each later run with, and in
 | packer | one 32-bit word per cycle | 1.0 | bench workload |
 | frame tick to first signaling byte | at most 9 cycles (8 in simulation) | 6 | bench workload |
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
+| SRAM read path | every read lands directly in its capture register | **missed**: 389 of 432 bits direct, 43 through long-wire repeaters | make check-read-path, run closure_clean |
 | scan chains | 4, balanced within 5% | 1,499 / 1,498 / 1,498 / 1,498, shift simulation passes on the final netlist | make final-checks, run closure_clean |
 | utilization | 52% routed | 52.03% | run closure_clean_signoff |
 | outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | run closure_clean_signoff |
@@ -81,6 +89,25 @@ the final netlist, each also on a bad input) and then the whole sign-off
 run, 52 minutes on 8 threads on an otherwise idle machine; `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv` after a change that moves its figures.
 
+## Hand-off views
+
+`make views` writes them into `build/views/`, and `make signoff` builds
+them too. None is committed.
+
+| view | file in `build/views/` | made by |
+|---|---|---|
+| filled GDS with seal ring | `yeppoon_chip.gds` | `make gds` |
+| LEF abstract | `yeppoon_chip.lef` | `flow/views.tcl` |
+| Liberty timing models of `func` | `yeppoon_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `flow/views.tcl`, one session a corner |
+| netlist, without and with supply pins | `yeppoon_chip.v`, `yeppoon_chip_pg.v` | `flow/views.tcl` |
+| extraction at each corner | `yeppoon_chip_slow.spef`, `_typ.spef`, `_fast.spef` | the ECO stage |
+| SDC of each mode | `sdc/yeppoon_func.sdc`, `_shift.sdc`, `_bist.sdc` and the files they source | `constraints/` |
+| pad list | `pad_list.rst` (also in the documentation) | `make pad-list` |
+| scan chains | `scan_chains.txt` | `make scan-chain-view` |
+
+The timing models are written from the sign-off SDC of `func`, which sets
+driving cells on the inputs, so their input arcs include those drivers.
+
 ## RTL freeze
 
 The RTL is frozen at commit `3f09b41`, and the chip was signed off at it.
@@ -89,6 +116,12 @@ and is a goal of the sign-off limits. A later RTL change needs a reason from
 a report, a review or a failing test.
 
 ## Known weaknesses
+
+- The SRAM read path misses requirement 6 on 43 bits, as above. `make
+  final-checks` runs the read-path check and goes on past its failure, so
+  that the sign-off run still runs; the check's own bad input must fail.
+- Release 1.0 has not been made: the release run, its record and the tag
+  are still to come.
 
 - Two mutants survive, the lost resets of `u_rx1.bit_count_reg` and
   `u_time.pps_event_reg`: no output can differ, for the reasons in
