@@ -15,4 +15,6 @@ to a T2 modulator at a 115 MHz core clock.
    units
    interface
    integration
+   pad_list
+   test
    design_review
