@@ -249,3 +249,23 @@ sign-off run, which ended::
   SIGNOFF PASS yeppoon_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 in 52 minutes on an otherwise idle machine.
+
+SRAM read path
+--------------
+
+The project's read-path check (``make check-read-path``) was written after
+this run and run on its final netlist. It requires each macro's
+``A_DOUT`` bit to reach the D pin of its own capture flop with nothing in
+between, and it fails on this run::
+
+  READ PATH FAIL: u_core.u_q1.u_macro A_DOUT[9]: net u_core.u_q1.macro_dout[9] misses the D pin of u_core.u_q1.u_port.rdata[9] and reaches it through sg13g2_buf_4 wire4708
+  READ PATH FAIL: 389 of 432 A_DOUT bits pass
+
+Of the 432 bits, 43 pass through long-wire repeaters (15 of ``u_hist``,
+14 of ``u_q3``, 10 of ``u_fmap1``, 3 of ``u_q2`` and 1 of ``u_q1``), and
+37 already do on the placed netlist. The placer left those capture flops
+240 to 530 um from their pins (``u_hist`` bit 62 at 530 um, ``u_q1`` bit 9
+at 320 um, where ``u_q0`` bit 35 sits 31 um from its pin). The capture
+flops must be anchored at the macro pins before global placement, and the
+repair kept off those nets, which needs a new flow run. The miss is listed
+in ``signoff/pending``.
