@@ -11,23 +11,24 @@ chip has about 35,000 logic cells with scan and eight SRAM macros inside a
 
 <img src="runs/closure_clean.png" width="360" alt="routed yeppoon_chip with seal ring and fill">
 
-The design is **signed off**. The whole sign-off run on the routed and
-filled chip with its seal ring from run `closure_clean` (RTL of commit
-`3f09b41`, flow of commit `2be4c27`, built from an empty flow folder) ended
-in SIGNOFF PASS, with every mode at the slow, typical and fast corners, and
-`signoff/pending` is empty. A fresh clone at commit `2be4c27` rebuilt the
-same final database with `make gds`, and once it had pulled the record
-(commit `6f3380e`), its `make signoff` ended in SIGNOFF PASS with the
-record check too.
+The design passes the sign-off command. The whole sign-off run on the
+routed and filled chip with its seal ring from run `closure_clean` (RTL of
+commit `3f09b41`, flow of commit `2be4c27`, built from an empty flow
+folder) ended in SIGNOFF PASS, with every mode at the slow, typical and
+fast corners. Its figures are in `runs/signoff.csv`, which the sign-off
+command's record check compares each later run with, and in
+[runs/closure_clean.rst](runs/closure_clean.rst). A fresh clone at commit
+`2be4c27` rebuilt the same final database with `make gds`, and once it had
+pulled the record (commit `6f3380e`), its `make signoff` ended in SIGNOFF
+PASS with the record check too.
 
-One requirement is **not met**. The project's read-path check finds 43 of
-the 432 SRAM output bits reaching their capture registers through
-long-wire repeaters, where the specification asks that every functional
-read land directly in its capture register. The placer left those capture
-flops 240 to 530 um from their macro pins. The miss stands in
-`signoff/pending` (row `read_path`) and needs a new flow run. Its figures are in `runs/signoff.csv`, which
-the sign-off command's record check compares each later run with, and in
-[runs/closure_clean.rst](runs/closure_clean.rst).
+One requirement is **not met**, which the sign-off command does not judge.
+The project's read-path check finds 43 of the 432 SRAM output bits
+reaching their capture registers through long-wire repeaters, where the
+specification asks that every functional read land directly in its
+capture register. The placer left those capture flops 240 to 530 um from
+their macro pins. The miss stands in `signoff/pending` (row `read_path`,
+the project's own) and needs a new flow run.
 
 ## Targets and results
 
