@@ -103,15 +103,6 @@ proc tree_nets {root} {
   return $nets
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc pin_iterms {pins} {
   lmap pin $pins {
     lassign [split $pin /] inst_name pin_name

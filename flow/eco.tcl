@@ -108,6 +108,25 @@ proc has_violations {} {
 # output bus's hold is left to sign-off, which loads one corner at a time.
 set_false_path -hold -to [get_ports {out_data* out_valid out_frame_start out_pipe_id* out_sig_strobe}]
 
+# The pins of a report_check_types check's violators, less the pads' own
+proc violating_pins {check} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [lindex $line 0]
+    if {[string match u_pad_*/pad $pin]} continue
+    set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $pin_object] != 1} {
+      error "ECO: cannot find the pin $pin of the $check report"
+    }
+    lappend pins $pin_object
+  }
+  return $pins
+}
+
 # repair_design judges a net on the extraction but buffers it on its own
 # estimate, which put the capture registers' long read nets under the
 # limit, and 11 of them stayed at 318 fF against 300 after two rounds in
@@ -118,18 +137,8 @@ set_false_path -hold -to [get_ports {out_data* out_valid out_frame_start out_pip
 # second round: seven capture registers at 0.30 to 0.31 pF and two buffers
 # at 0.62 and 0.63 pF against 0.60.
 proc upsize_overloaded_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set text [sta::redirect_string_end]
   set upsized 0
-  foreach line [split $text \n] {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [lindex $line 0]
-    if {[string match u_pad_*/pad $pin]} continue
-    set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-    if {[llength $pin_object] != 1} {
-      error "ECO: cannot find the pin $pin of the capacitance report"
-    }
+  foreach pin_object [violating_pins max_capacitance] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin_object]]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} continue
@@ -139,6 +148,56 @@ proc upsize_overloaded_drivers {} {
     incr upsized
   }
   puts "ECO: $upsized drivers over their capacitance limit upsized"
+}
+
+# A driver over its slew or capacitance limit whose cell has no stronger
+# variant in the kit gets a buffer beside it that takes all its loads. In
+# run v1_0 three such nets (two sg13g2_a22oi_1 and an sg13g2_o21ai_1) were
+# routed around u_q3 to reach logic inside the channel between u_q2 and
+# u_q3, 2.1 mm of wire for 350 um between the pins, and kept 330 to 466 fF
+# against 300 and slews up to 5.98 ns against 2.51 through every round:
+# repair_design judges them on the extraction but buffers by its estimate
+# of the straight route, which needs no buffer, and the upsizing finds no
+# larger cell. The buffer's limit (1.2 pF for sg13g2_buf_4) covers such a
+# detour. Nets held out of repair (the capture registers' read nets),
+# clock nets and nets driven by a macro or a pad are left alone.
+set overload_buffer sg13g2_buf_4
+proc buffer_overloaded_drivers {} {
+  set nets {}
+  foreach check {max_slew max_capacitance} {
+    foreach pin_object [violating_pins $check] {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin_object]]
+      if {$net eq "NULL" || [lsearch -exact $nets $net] >= 0} continue
+      lappend nets $net
+    }
+  }
+  set buffered 0
+  foreach net $nets {
+    if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [string match *clkbuf* [$inst getName]]} continue
+    if {[regexp {^(.*_)(\d+)$} [$master getName] -> stem strength] &&
+        [[ord::get_db] findMaster $stem[expr {$strength * 2}]] ne "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {![llength $loads]} continue
+    lassign [$driver getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set name eco_overload_[$inst getName]
+    insert_buffer -buffer_cell $::overload_buffer -net [sta::find_net [$net getName]] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_buf -net_name ${name}_net
+    puts "ECO: [$net getName] driven by [$inst getName] ([$master getName]) buffered by $::overload_buffer for [llength $loads] loads"
+    incr buffered
+  }
+  puts "ECO: $buffered drivers without a stronger variant buffered"
 }
 
 # The result is extracted again after the database is written, since
@@ -335,6 +394,8 @@ if {$eco_mode eq "shift"} {
   set_case_analysis 0 [get_ports test_mode]
   repair_electrical
 }
+# Last, so that no timing repair takes the buffers out again
+buffer_overloaded_drivers
 
 # Only new and resized cells may move: every other cell, decap included, is
 # locked while the legaliser runs. In the first try of run closure_eco it

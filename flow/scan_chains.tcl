@@ -19,15 +19,6 @@ proc net_of_pin {path} {
   return [[pin_of $inst $pin] getNet]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # The root of a register's clock, through buffers, inverters and clock gates,
 # with the number of inversions on the way. Clock muxes and pads are roots.
 proc clock_key {inst} {
