@@ -89,92 +89,11 @@ if {[llength $anchored] != $read_pins} {
 }
 puts "capture registers: [llength $anchored] placed at their A_DOUT pins"
 
-# Channels between facing macros
-# Where two macros face each other with their pin edges, every pin's net
-# and every net of the logic placed between them leave the channel through
-# its ends. In run v1_0 the placer put 5,500 logic cells (83,000 um2) in
-# the channel between u_hist and u_desc and 1,800 (32,000 um2) in the one
-# between u_q2 and u_q3, among the capture registers. After detailed
-# routing 23 nets ran longer than twice their pins' half-perimeter plus
-# 200 um, and after the ECO's first round, which routed 2,509 nets again
-# through channels that had no room left, 50; three of them went 2.1 mm
-# round u_q3 and failed sign-off's slew and capacitance limits. Each such
-# channel, less the two capture register rows in front of each pin edge,
-# therefore gets a placement blockage for global placement only, so that
-# the logic goes beyond the channel's end and the channel carries the
-# macros' own nets; with it one net was so detoured after detailed routing
-# (run channel_block). The blockages are soft, so that repair buffers and
-# the legaliser may still use the rows, and they are removed after global
-# placement.
-proc facing_channels {} {
-  set channels {}
-  set macros [macro_instances]
-  foreach low $macros {
-    # Pins on the top edge
-    if {[$low getOrient] in {R0 MY}} continue
-    set lb [$low getBBox]
-    foreach high $macros {
-      if {[$high getOrient] ni {R0 MY}} continue
-      set hb [$high getBBox]
-      if {[$hb yMin] <= [$lb yMax]} continue
-      set x0 [expr {max([$lb xMin], [$hb xMin])}]
-      set x1 [expr {min([$lb xMax], [$hb xMax])}]
-      if {$x1 <= $x0} continue
-      set between 0
-      foreach other $macros {
-        if {$other eq $low || $other eq $high} continue
-        set ob [$other getBBox]
-        if {[$ob xMin] < $x1 && [$ob xMax] > $x0 && [$ob yMin] < [$hb yMin] && [$ob yMax] > [$lb yMax]} {
-          set between 1
-        }
-      }
-      if {$between} continue
-      set y0 [expr {[lindex [capture_rows $low] 1] + $::row_dbu}]
-      set y1 [lindex [capture_rows $high] 1]
-      if {$y1 > $y0} {
-        lappend channels [list [$low getName] [$high getName] $x0 $y0 $x1 $y1]
-      }
-    }
-  }
-  return $channels
-}
-set channels [facing_channels]
-if {![llength $channels]} {
-  error "placement: no channel between facing macros found"
-}
-set channel_blockages {}
-foreach channel $channels {
-  lassign $channel low high x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setSoft
-  lappend channel_blockages $blockage
-  puts [format "placement: channel %s/%s blocked at (%.2f %.2f) (%.2f %.2f)" $low $high \
-    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-}
-
 # Global placement
 set_placement_padding -global -left $cell_padding -right $cell_padding
 global_placement -density $place_density
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
-}
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
-}
-# Logic cells left in the channels by global placement
-foreach channel $channels {
-  lassign $channel low high x0 y0 x1 y1
-  set count 0
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [string match *.u_port.rdata* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
-    incr count
-    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-  }
-  puts [format "placement: channel %s/%s holds %d logic cells, %.0f um2, after global placement" $low $high $count $area]
 }
 foreach net $read_nets {
   $net setDoNotTouch 1
