@@ -173,7 +173,7 @@ Keep-out
 
 The keep-out is the 250 x 250 um square at the north-east core corner,
 at x = 1,854.80 to 2,104.80 um and y = 1,299.80 to 1,549.80 um from the
-core's origin in the final database of run v1_0 (its die
+core's origin in the final database of run v1_1 (its die
 coordinates are in the integration notes). It is 62,500 um2, 1.9% of the
 core. It is a placement blockage and a routing blockage on every layer,
 power grid included, so no straps, rails or vias enter it. The core power

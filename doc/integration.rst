@@ -66,7 +66,7 @@ the interface description.
 The pad list gives each of the 60 pad sites in order along its side, with
 its signal, direction, pad cell and the centre of its bond pad in die
 coordinates. It is generated from the final database by ``make pad-list``,
-and the copy in this documentation comes from run v1_0.
+and the copy in this documentation comes from run v1_1.
 
 Supplies
 --------
@@ -86,7 +86,7 @@ library is characterised at those corners with the I/O supply at 3.0, 3.3
 and 3.6 V. Every supply pad
 must be bonded, because each side's pair feeds the core ring on that side.
 
-In the whole sign-off run of run v1_0 the chip drew 76.21 mW on the
+In the whole sign-off run of run v1_1 the chip drew 76.21 mW on the
 bench's workload run (``test=workload``) in ``func`` at the typical corner:
 22.0 mW in the pads, 30.1 mW in the clock tree and 0.7 mW in the macros.
 The static IR drop with ideal supplies at the pads was 1.51% (18.1 mV) on
@@ -97,7 +97,7 @@ Keep-out
 
 The fuse bank and process monitor take the 250 x 250 um square at the
 north-east corner of the core. In die coordinates of the final database
-(run v1_0) it spans x = 2,214.80 to 2,464.80 um and y = 1,662.68
+(run v1_1) it spans x = 2,214.80 to 2,464.80 um and y = 1,662.68
 to 1,912.68 um, and its north and east edges are the core's. It is a
 placement blockage and a routing obstruction on every routing layer from
 Metal1 to TopMetal2, so no cell, signal wire, power strap, rail or via lies

@@ -79,7 +79,7 @@ total                                                5,132
 
 The testbench measured 5,132 cycles from the release of ``rst_n`` to
 ``bist_done`` (``FIGURE bist_cycles``, the worst of four release phases) in
-``test=bist`` of the whole sign-off run of run v1_0, on the RTL
+``test=bist`` of the whole sign-off run of run v1_1, on the RTL
 and on both netlists. The specification's bound is 6,000 cycles, so the
 window of step 4 leaves 868 cycles of margin.
 
@@ -119,7 +119,7 @@ Scan test
 
 The flow stitches four chains after synthesis and ties each to a kept
 buffer at its end, which drives the scan-out pin through the test-mode
-output mux. The split below is that of the final database of run v1_0,
+output mux. The split below is that of the final database of run v1_1,
 as ``make final-checks`` traced and simulated it. The flow sets the split,
 so a rebuild can move flip-flops between chains, and the scan shift
 simulation prints this table for every netlist it checks.
@@ -254,7 +254,7 @@ Checks
      - pass on the RTL and in gate simulation
    * - BIST reset release and run
      - sign-off timing of mode ``bist``
-     - worst setup / hold +0.167 / +0.058 ns at slow
+     - worst setup / hold +0.167 / +0.059 ns at slow
    * - gate level
      - sign-off's gate simulation of the synthesised and final netlists,
        every bench run from all ones and from three random starts
@@ -262,15 +262,15 @@ Checks
    * - chains whole, balanced and shifting
      - ``make check-scan`` on the placed netlist in CI and on the final
        netlist in ``make final-checks``
-     - pass on the final netlist of run v1_0
+     - pass on the final netlist of run v1_1
    * - control window
      - protocol assertion of the scan shift simulation
      - 4 changes, 0 violations
    * - shift and capture timing
      - sign-off timing of mode ``shift``
-     - worst setup / hold +0.112 / +0.058 ns at slow
+     - worst setup / hold +0.112 / +0.059 ns at slow
 
-The sign-off figures are from the whole sign-off run of run v1_0.
+The sign-off figures are from the whole sign-off run of run v1_1.
 In ``test=bist`` the bench checks that ``bist_done`` is still low 20 cycles
 after the release, that it rises within 6,000 cycles and is still high 50
 cycles later, and that ``bist_fail`` and all eight fail pins are low. In

@@ -27,6 +27,10 @@ capture_anchor_signoff     sign-off     +0.171    0.000     +0.037    0         
 release_trial              ECO          +0.199    0.000     +0.032    0         0      see rec.    n/a
 v1_0                       ECO, GDS     +0.167    0.000     +0.052    0         0      775,086     52.08
 v1_0_signoff               sign-off     +0.112    0.000     +0.052    0         0      775,086     52.08
+channel_block              ECO          -0.233    see rec.  see rec.  0         n/a    see rec.    n/a
+v1_1                       ECO, GDS     +0.167    0.000     +0.045    0         0      775,146     52.09
+v1_1_signoff               sign-off     +0.112    0.000     +0.045    0         0      775,146     52.09
+v1_1_release               release      +0.112    0.000     +0.045    0         0      775,146     52.09
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -44,6 +48,13 @@ its ECO had left a fanout miss; its row is the ECO's second round, and its
 final checks failed on one macro lead. v1_0_signoff is the whole sign-off
 run of v1_0, which failed only on three nets' slew and capacitance; its WNS
 is shift's ``spi_miso`` output at slow (func and bist +0.167 ns).
+channel_block kept logic out of the channels between facing macros during
+global placement; its row is the ECO's last round, which ended on one
+fanout miss, and it was not adopted. v1_1 is the flow of release 1.1,
+built twice with the same result; v1_1_signoff is its whole sign-off run,
+which passed (its WNS is shift's ``spi_miso`` output at slow, func and
+bist +0.167 ns, and its hold is func's at fast), and v1_1_release is the
+release run on the same build.
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -89,5 +100,12 @@ Records
 * `Release 1.0 <v1_0.rst>`_ (v1_0, v1_0_signoff): the flow of the release,
   built twice with the same result, its sign-off run, the three nets over
   the electrical limits, and the release run.
+* `Channels kept free of logic <channel_block.rst>`_ (channel_block): the
+  cause of the detoured nets and of the ECO's first round ending worse
+  than it began, and why the channel blockages were taken out again.
+* `Release 1.1 <v1_1.rst>`_ (v1_1, v1_1_signoff, v1_1_release): the ECO
+  step that buffers a driver with no stronger variant, the electrical
+  class's three attempts, the two builds, the sign-off run and the
+  release run.
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

@@ -9,47 +9,46 @@ to a separate T2 modulator over a byte bus with a forwarded 57.5 MHz clock. The
 chip has about 35,000 logic cells with scan and eight SRAM macros inside a
 60-pad ring, and it is implemented flat as one level, `yeppoon_chip`.
 
-<img src="runs/v1_0.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_0">
+<img src="runs/v1_1.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_1">
 
-**Release 1.0 is not signed off.** The whole sign-off run on the routed and
-filled chip with its seal ring from run `v1_0` (RTL of commit `3f09b41`,
-flow of commit `11b9def`) passed every check but one: `electrical`, with
-three nets over the slew and capacitance limits (up to 5.98 ns against
-2.51 ns, and 466 fF against 300 fF, at the slow corner). Their routes detour
-into the channel between the `u_q2` and `u_q3` macros, and their drivers have
-no stronger variant for the ECO to swap in. The misses stand in
-`signoff/pending` with their figures and cause; the record is
+**Release 1.1 is signed off.** The routed and filled chip with its seal
+ring from run `v1_1` (RTL of commit `3f09b41`, flow of commit `6d28a8a`)
+passed the whole sign-off run, SIGNOFF PASS with 29 checks passed, from a
+clean checkout with an empty `build/`, and its release run passed too
+(SIGNOFF PASS, 30 checks passed, the lock and the record among them). `signoff/pending` is empty. Release 1.1 is tagged `v1.1`;
+the record is [runs/v1_1.rst](runs/v1_1.rst).
+
+Release 1.0 (tag `v1.0`, run `v1_0`) was not signed off: its `electrical`
+check failed on three nets whose routes detour round the `u_q3` macro and
+whose drivers have no stronger variant. Run `v1_1` adds one step to each
+ECO round, which buffers such a driver; see Release 1.0 below and
 [runs/v1_0.rst](runs/v1_0.rst).
-Release 1.0 (tag `v1.0`) was made from a clean rebuild of that run, and
-its release run failed on the same check; see Release 1.0 below.
 
-Every requirement that the project's own checks judge is met in run `v1_0`,
+Every requirement that the project's own checks judge is met in run `v1_1`,
 the SRAM read path included: all 432 macro output bits reach their capture
-registers directly, now that placement anchors those registers at the
-macros' data pins. The earlier run `closure_clean` passed the sign-off
-command (SIGNOFF PASS, [runs/closure_clean.rst](runs/closure_clean.rst))
-but missed that requirement on 43 bits.
+registers directly, since placement anchors those registers at the macros'
+data pins.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup | 8.696 ns, slow corner, every mode | met: func and bist +0.167 ns, shift +0.112 ns (`spi_miso` output; recovery from `scan_en` +1.131 ns) | run v1_0, sign-off |
-| hold | every mode, slow and fast corners | met (+0.052 ns) | run v1_0, sign-off |
-| clock-pin slew | at most 150 ps at typical | 59.1 ps | run v1_0, sign-off |
-| slew, capacitance, fanout | the kit's limits | **missed**: 3 nets, slew up to 5.98 ns (2.51), capacitance up to 466 fF (300) | run v1_0, sign-off |
+| core clock, setup | 8.696 ns, slow corner, every mode | met: func and bist +0.167 ns, shift +0.112 ns (`spi_miso` output; recovery from `scan_en` +1.124 ns) | run v1_1, sign-off |
+| hold | every mode, slow and fast corners | met (+0.045 ns, func at fast) | run v1_1, sign-off |
+| clock-pin slew | at most 150 ps at typical | 59.1 ps | run v1_1, sign-off |
+| slew, capacitance, fanout | the kit's limits | met: no pin over in any mode or corner (run v1_0 missed on 3 nets) | run v1_1, sign-off |
 | size | about 31,000 cells with scan | 35,190 logic cells, 5,993 scan flops (13.5% over, see the specification's Size section) | runs cell_count, synth_adders |
 | allocation | at most 1,024 cycles (four lanes) | 695 in the workload, 823 worst case by analysis | bench workload, specification |
 | packer | one 32-bit word per cycle | 1.0 | bench workload |
 | frame tick to first signaling byte | at most 9 cycles (8 in simulation) | 6 | bench workload |
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
-| SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make check-read-path, run v1_0 |
-| scan chains | 4, balanced within 5% | 1,499 / 1,498 / 1,498 / 1,498, shift simulation passes on the final netlist | make final-checks, run v1_0 |
-| utilization | 52% routed | 52.08% | run v1_0, sign-off |
-| outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | run v1_0, sign-off |
-| static IR drop | at most 3% per rail | 1.51% (18.1 mV), at 76.21 mW | run v1_0, sign-off |
-| keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks, run v1_0 |
-| DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | run v1_0, sign-off |
+| SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make check-read-path, run v1_1 |
+| scan chains | 4, balanced within 5% | 1,499 / 1,498 / 1,498 / 1,498, shift simulation passes on the final netlist | make final-checks, run v1_1 |
+| utilization | 52% routed | 52.09% | run v1_1, sign-off |
+| outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | run v1_1, sign-off |
+| static IR drop | at most 3% per rail | 1.51% (18.1 mV), at 76.21 mW | run v1_1, sign-off |
+| keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks, run v1_1 |
+| DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | run v1_1, sign-off |
 
 The runs are recorded in [runs/](runs/README.rst).
 
@@ -82,19 +81,21 @@ in all, and the flow keeps its own 8, so the placed database is the one
 that `make place` builds. Each lane writes its log to `build/ci/`, which is
 printed when the lane ends, and `make ci` fails when either lane fails.
 A fresh clone at commit `ffab373` with an empty HOME passed `.ci/run` in
-8.4 minutes on an otherwise idle machine, and one at `1fb53d9` in 10.6
-minutes beside a sign-off run.
+8.4 minutes on an otherwise idle machine, one at `1fb53d9` in 10.6
+minutes beside a sign-off run, and one at `a2c5cab`, whose flow and checks
+are those of release 1.1, in 9.8 minutes beside a sign-off run.
 
 `make gds` runs the flow to the filled GDS, and every stage reruns when the
 content of its inputs changes. `make signoff` runs the project's checks on
 the final chip (`make final-checks`: keep-out on the database and the GDS,
 utilization, clock insertion delay and macro lead, the scan shift and the
 SRAM read path on the final netlist, each also on a bad input), builds the
-hand-off views and then runs the whole sign-off run, 52 minutes on 8
-threads on an otherwise idle machine; `make signoff SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv` after a change that moves its figures. From an
-empty `build/` the flow took 92 minutes to the GDS on 8 threads beside
-other runs (run `v1_0`, build A).
+hand-off views and then runs the whole sign-off run, 44 minutes on 8
+threads on an otherwise idle machine (the rebuild of run `v1_1`); `make
+signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
+that moves its figures. From an empty `build/` the flow took 72 minutes to
+the GDS on 8 threads on an otherwise idle machine, and 108 minutes beside
+other runs (both builds of run `v1_1`).
 
 ## Hand-off views
 
@@ -114,6 +115,21 @@ them too. None is committed.
 
 The timing models are written from the sign-off SDC of `func`, which sets
 driving cells on the inputs, so their input arcs include those drivers.
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`, and it is **signed off**. A fresh clone at
+commit `e4c3720` with an empty `build/` (build B of run `v1_1`; its flow
+files are those of `6d28a8a`) ran `make signoff SIGNOFF_ARGS=--record`:
+72 minutes to the GDS, the final checks and the views, and the whole
+sign-off run, SIGNOFF PASS. On that build `signoff run
+signoff/yeppoon_chip.toml --release -j 8 --out build/signoff/release` took
+19 minutes and ended in SIGNOFF PASS: 30 checks passed, none failed, the
+record check passed on all 20 figures against runs/signoff.csv, and the
+report lists no check as not run. The tagged commit differs from
+`e4c3720` only in this README, the documents and the run records, so every
+file that the flow and the sign-off command read is the same. The release
+run and what it did not run are in [runs/v1_1.rst](runs/v1_1.rst).
 
 ## Release 1.0
 
@@ -140,14 +156,17 @@ a report, a review or a failing test.
 
 ## Known weaknesses
 
-- Sign-off's `electrical` check fails on three nets in run `v1_0`, as above.
-  The next flow run should keep logic out of the channels between facing
-  macros and let the ECO buffer a driver that has no stronger variant; it
-  has not been made.
-- The ECO's first round in run `v1_0` ended worse than it began (setup
-  -1.035 ns, a `sg13g2_buf_1` driving 26 reset-tree loads); the second round
-  repaired it. Where in the first round that driver got its 26 loads was
-  not traced.
+- The ECO's first round reroutes about 2,500 nets whose driver or load it
+  moved, and the incremental global router, beside every routed net, finds
+  the channels between facing macros full and takes some of them round a
+  macro. In run `v1_1`, 23 nets after detailed routing and 42 on the final
+  database are longer than twice their pins' half-perimeter plus 200 um
+  (`scripts/detours.py`; run `v1_0`: 23 and 45). The round ends
+  worse than it began (setup -1.035 ns) and the later rounds repair it;
+  the step added in run `v1_1` buffers the drivers left over their limits.
+  Keeping logic out of those channels at placement removed the detours but
+  was not adopted (run `channel_block`, [runs/channel_block.rst](runs/channel_block.rst)).
+  The detours cost wire and delay; timing is met with them.
 - The macro clock leads drift by up to 0.19 ns between the tree stage and
   the final extraction; the ECO trims them back with delay cells at the
   macros' clock pins, which the final checks then judge. The drift's cause
