@@ -156,11 +156,178 @@ with that target, and the paths on both sides gain from it:
      - 0.90 ns
      - 0.40 ns
 
+These margins are before the 5% derates of sign-off, which take about
+0.33 ns off the 6.56 ns access at the slow corner, and a little more on
+the clock paths that the macro and its capture register do not share. Sign-off
+times the path with them.
+
 The write side loses the same 0.5 ns of setup, which costs little because the
 macros' setup is negative. The BIST inputs are registered once in each
 wrapper and gain in the same way. Nothing but the capture register may sit in
 the read path, and the BIST compare slice reads that register, not
 ``A_DOUT``.
+
+Clock gating
+------------
+
+A flip-flop spends about 3.7 uW at 115 MHz on its own clock pin at the
+typical corner, whatever its data does, and the clock tree spends more to
+drive that pin. Over the workload most wide registers load a new value in
+well under 5% of the cycles (run record power_v1_1), so we stop their clock
+when they do not load. Each gated group sits behind one ``clock_gate``
+wrapper, and its always block then loads at every edge of the gated clock.
+The enable shares below are the fraction of the workload in which each
+enable is high, from ``make gate-shares`` on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 34 12
+
+   * - group
+     - flops
+     - enable
+     - share
+   * - ``u_format.fifo_mem[i]``, a gate for each of 8 entries
+     - 8 x 39
+     - push while the write pointer is ``i``
+     - 1.08%
+   * - ``u_format`` staged signaling (``staged_*``)
+     - 55
+     - ``stage_load``
+     - 0.003%
+   * - ``u_format`` send set (``send_*``, ``send_empty``, ``if_count``)
+     - 88
+     - ``select``
+     - 0.003%
+   * - ``u_adaptN.word_reg``
+     - 4 x 56
+     - ``accept`` (the stored CRC byte) or ``data_byte``
+     - 4.27%
+   * - ``u_adaptN.wr_data_reg``
+     - 4 x 64
+     - ``data_byte`` that ends a word or the packet, without ``hold``
+     - 0.54%
+   * - ``u_queueN`` write buffer (``mem_wdata_reg``, ``buffer_addr_reg``)
+     - 4 x 73
+     - ``accept``
+     - 0.54%
+   * - ``u_packer.half[i]``, a gate for each of 8 halves
+     - 8 x 32
+     - half ``i`` written by an arriving word, outside the frame setup
+     - 0.54%
+   * - ``u_regs`` control registers (``CTRL``, ``PIPE_RESET``,
+       ``IF_CELLS``, ``IF_LENGTH``, ``DESC_SET``), ``IRQ_EN``, memory
+       access control and data
+     - 58, 9, 10, 2 x 32
+     - host write to those addresses, a finished memory read for the data
+     - below 0.01%
+   * - ``u_regs`` packet counters, a gate for each pipe
+     - 4 x 64
+     - the pipe's counter clear or any of its four count events
+     - 0.025%
+   * - ``u_sched`` per-pipe datapath outside the lanes
+     - 731
+     - ``start`` or any setup, pass, hand-over or settle step
+     - 0.058%
+   * - ``u_sched.blocks``
+     - 32
+     - ``start`` or the ``STEP`` state
+     - 0.066%
+   * - ``u_sched`` merge registers (``due``, ``left``, map address and data,
+       ``map_count``)
+     - 176
+     - ``start``, a divider load or the ``MERGE`` state
+     - 0.21%
+   * - ``u_sched`` history write data, allocation statistics
+     - 64, 21
+     - ``sched_hist_write``, ``bank_done``
+     - 0.012%, 0.003%
+
+These 44 gates hold 2,904 flip-flops. The nine gates of release 1.1 (the
+scheduler's lanes and the eight SRAM capture registers) stay as they were.
+
+An enable is exact when it is high in every cycle in which some register of
+the group would take a new value. Each one is built from its always block's
+own conditions with their priority, so ``hold`` still wins over a write in
+mode adaptation. Registers that also clear or count on other conditions
+stay on the free clock (``wr_valid_reg``, ``last_word_reg``,
+``buffer_valid_reg``), or have those events in their enable (the packet
+counters). In mode adaptation the ISSY and DNP fields enter
+``wr_data_reg`` with the packet's last byte from their own registers, so no
+other byte loads ``word_reg`` or ``wr_data_reg``. The scheduler's three
+wide gates are coarse: their enable is the OR of the state and step flags
+under which any register of the group loads, and each register keeps its
+own condition inside the always block. The read answer, the status and
+interrupt bits and the counters that run every cycle (the ISCR,
+``since_tick``) are not gated.
+
+An enable comes from registers through at most five or six gate levels, and
+none is taken from the budget step or another adder. The gate sits at a tap
+that reaches it earlier than its registers by the delay of the tree below
+it, and sign-off times that as gating setup. The largest branch, the 731
+flip-flops of the scheduler's datapath gate, needs a few levels of buffers
+below its gate, so its enable comes from flip-flops and state flags only.
+
+Test enable
+~~~~~~~~~~~
+
+Every new gate has ``scan_en`` on its test enable, as the scheduler's lane
+gate has, so every gated flip-flop shifts. In the capture cycle and in
+``bist`` the gates follow their functional enables, and a flip-flop whose
+gate is closed in capture keeps its value, which the pattern generator sees
+as a hold. The gates of the SRAM capture registers keep ``test_mode``, so
+every BIST read still lands in its capture register, and every functional
+SRAM read still lands directly in the capture register with nothing in
+between. No BIST path passes through a newly gated register.
+
+Resets, chains and macro leads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gated registers keep their asynchronous resets, which need no clock, so a
+reset in mid-traffic clears them as before, and their release is timed as
+recovery at each register as it was. A gate's latch has no reset and needs
+none, since it takes its enable in every low phase of the clock. The reset
+synchronisers, the stream
+domains and the SPI front end are not gated, and the synchronisers' scan
+bypass is unchanged. The chain stitching traces a register's clock through
+gates to its root, so gated flip-flops stay in the ``clk_core`` domain and
+the chains need no new lockup latch.
+
+The placer puts each gate among its registers. Every group lies inside one
+unit instance, with a gate for each pipe where the unit has four copies, so
+no gate is cloned. The tree stage moves each gate to a tap of ``clk_core``
+where its registers meet the free-running ones, as it did for the nine
+gates before. Macro clock pins are never gated, and the macro leads are
+measured against the mean of their partner registers, gated or not, so
+their targets stay as above.
+
+Clock tree
+----------
+
+Left to itself, the tree builder places the kit's largest buffer at every
+level, and with a buffer every 100 um the ``clk_core`` tree of release 1.1
+was 15 to 16 buffers deep (1,459 ``sg13g2_buf_16``) and spent 30.11 mW, as
+much as all the registers' clock pins. We give it a sized set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - cell
+     - reason
+   * - root and trunk, every 200 um
+     - ``sg13g2_buf_8``
+     - 200 um of wire (about 38 fF) and two or three buffer inputs
+   * - leaves, 8 sinks within 60 um
+     - ``sg13g2_buf_4``
+     - 8 clock pins (23.5 fF) and the cluster's wire, about 45 fF
+
+The leaf is one size above the smallest that meets the typical corner's
+150 ps, because at the slow corner an ``sg13g2_buf_2`` leaf already reached
+0.173 ns before routing against the flow's 0.18 ns. The ``clk_core`` tree is
+then 9 to 10 buffers deep, and the tree stage measures its power at the
+typical corner with the gates' workload shares (``reports/4_cts_clock_power.txt``).
+The attempts that led here are in run record power_tree.
 
 Crossings
 ---------
@@ -358,8 +525,10 @@ The lead drifts between the tree stage and the final extraction, by up to
 0.19 ns either way in runs capture_anchor and release_trial, so the tree
 stage aims at 0.55 ns and accepts a macro branch 0.08 ns early but only
 0.02 ns late, and each ECO round by the flow's constraints measures the
-leads on the extraction: a macro outside 0.4 to 0.6 ns gets the buffer or
-delay cell at its clock pins that brings it nearest 0.5 ns. At a lead of
+leads on the extraction: a macro outside 0.4 to 0.6 ns has the buffer that
+drives its clock pins swapped along a ladder from ``sg13g2_buf_8`` down to
+the slowest delay cell, whichever brings it nearest 0.5 ns. A faster cell
+raises a lead that came out short, and a slower one lowers a long one. At a lead of
 0.3 ns the read path keeps 2.18 ns, and a data bit
 into ``A_DIN`` or ``A_BM`` needs 0.80 ns of launch and wire delay for hold.
 At 0.7 ns the paths into the macro lose 0.7 ns of setup, which the logic in

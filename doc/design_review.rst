@@ -227,3 +227,114 @@ and the specification now settles all four.
      - bench run ``test=resets`` (a short soft reset cleared by the host
        before the queue clear, unit boundaries and SYNCD checked after
        it)
+
+Clock gating and tree sizing
+----------------------------
+
+The clock gating of release 1.2 and the sized clock tree changed the
+clocking architecture, so the plan for them (the clocking section's Clock
+gating and Clock tree parts, before the gates were built) went to a
+reviewer who had no part in it, with only the requirements and the plan.
+The reviewer worked the cases below through the plan. The scan shift,
+capture and BIST cases, enable hold at the fast corner, a reset in
+mid-traffic, the FIFO entry written as its pointer wraps, the queue's clear
+against ``accept``, and the macro-lead figures held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - The plan's enables for ``word_reg`` and ``wr_data_reg`` named data
+       bytes only. If a DNP or ISSY byte were shifted into the word, a
+       packet ending on it would lose its last word.
+     - serious as written
+     - The plan now says where those fields enter (with the packet's last
+       byte, from their own registers) and that each enable is its always
+       block's own conditions. Section Clock gating.
+     - bench runs ``test=streams`` (null deletion, DNP counts) and
+       ``test=workload`` on the gated RTL, and in gate simulation in run
+       v1_2
+   * - CG-2
+     - A gate on all of ``u_regs`` keyed to writes and count events would
+       miss the read answer and the status and interrupt bits, so a read
+       returns stale data and ``irq`` never rises.
+     - serious as written
+     - Only host-written control registers, the memory access registers and
+       the packet counters are gated. The read answer, status and interrupt
+       bits stay on the free clock.
+     - bench run ``test=spi`` (every register read back), the workload's
+       status and counter reads
+   * - CG-3
+     - A gate over several hundred flip-flops has a deep tree below it and
+       sees the clock far earlier than its registers, which the plan did not
+       budget.
+     - medium
+     - The largest gate (731 flip-flops) takes its enable from flip-flops
+       and state flags only, and sign-off times every gate's enable as
+       gating setup.
+     - sign-off's slack check (gating setup and hold) in run v1_2
+   * - CG-4
+     - A scheduler enable built from the budget step's compare would add
+       that one-cycle path to the gate's enable and miss gating setup.
+     - medium
+     - No enable comes from the budget step or another adder. The
+       ``blocks`` gate uses the ``STEP`` state instead of the slot's step
+       flag.
+     - sign-off's slack check in run v1_2
+   * - CG-5
+     - The leaf buffer was sized against the typical 150 ps limit only. At
+       the slow corner an ``sg13g2_buf_2`` leaf reached 0.173 ns against the
+       flow's 0.18 ns before routing.
+     - medium
+     - The leaves are ``sg13g2_buf_4``. Section Clock tree.
+     - tree stage of run record power_tree, clock slew at both corners in
+       run v1_2, sign-off's clocks check
+   * - CG-6
+     - The plan gave no estimate of the power that gating and the sized
+       tree save against the 55 mW target.
+     - medium
+     - The tree's power is reported at the tree stage with the gates'
+       workload shares (``flow/clock_power.tcl``), and each attempt is
+       recorded with it.
+     - run records power_v1_1 and power_tree, sign-off's power in run v1_2
+   * - CG-7
+     - "``stage_load`` and ``select``" read as an AND would leave the staged
+       signaling unloaded, and the rule that clearing registers stay on the
+       free clock contradicted the gated counters.
+     - low
+     - The table gives one enable for each gate, and the rule now allows a
+       clearing or counting register behind a gate whose enable has those
+       events.
+     - bench runs ``test=signaling`` and ``test=spi`` (counter clears)
+   * - CG-8
+     - The plan's load shares for ``wr_data_reg`` and the queue's write
+       buffer came from different measurements and disagreed.
+     - low
+     - Every share in the table comes from one run of ``make gate-shares``.
+     - ``flow/gate_shares.tcl``
+   * - CG-9
+     - The plan said the distance between trunk buffers sets the depth,
+       while about 760 leaves need at least ten levels of two-way branches.
+     - low
+     - Section Clock tree gives the depth and insertion that the tree stage
+       measured.
+     - tree stage of run record power_tree
+   * - CG-10
+     - The lead repair was described as a cell added at the macro's clock
+       pins, which can only lower a lead.
+     - low
+     - The text now describes the existing swap of the branch buffer along
+       a ladder of faster and slower cells.
+     - macro leads in the ECO rounds of run v1_2
+   * - CG-11
+     - The SRAM read margins (1.88 and 2.38 ns) left out the 5% derates.
+     - low
+     - The section now states that sign-off's derates take about 0.33 ns off
+       the access and that sign-off times the path with them.
+     - sign-off's setup check at the slow corner in run v1_2

@@ -227,8 +227,11 @@ scan flip-flops themselves and would otherwise clear the stream
 synchronisers while the chain shifts through them.
 
 The clock gates open for shift. The gates of the SRAM capture registers
-pass every edge while ``test_mode`` is high, and the scheduler's lane gate
-while ``scan_en`` is high. A chain that passes from one clock tree or edge
+pass every edge while ``test_mode`` is high, and every other gate (the
+scheduler's lanes and the 44 power gates of the clocking section's Clock
+gating part) while ``scan_en`` is high. In the capture cycle those gates
+follow their functional enables, so a flip-flop behind a closed gate keeps
+its value. A chain that passes from one clock tree or edge
 to another gets a lockup latch (``sg13g2_dllrq_1``, named
 ``scan_lockup_<chain>_<index>``) at that point. Every domain runs from
 ``clk_core`` in test mode, but each through its own mux and tree, so the

@@ -4,7 +4,10 @@ Unit interfaces
 These are the ports between the core's units. Every unit is on ``clk_core``
 unless a port says otherwise, resets are active low and asynchronous
 (``rst_n``), and one-cycle events are called pulses. Widths use the constants
-of ``yeppoon_pkg``.
+of ``yeppoon_pkg``. Every unit with clock gates (``mode_adapt``,
+``pipe_queue``, ``bb_packer``, ``out_formatter``, ``reg_file`` and
+``scheduler``) also has a ``scan_en`` input for its gates' test enable,
+which the port tables below leave out except for the scheduler.
 
 Hierarchy
 ---------

@@ -9,6 +9,7 @@ module bb_packer
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       entry_valid,
   input  logic [1:0]                 entry_pipe,
@@ -269,9 +270,6 @@ module bb_packer
       half_write <= '0;
       half_read <= '0;
       skip_half <= 1'b0;
-      for (int i = 0; i < HALVES; i++) begin
-        half[i] <= '0;
-      end
     end else begin
       if (busy && setup_left == SETUP_CYCLES) begin
         half_read <= '0;
@@ -287,17 +285,46 @@ module bb_packer
         if (arrive) begin
           skip_half <= 1'b0;
           half_write <= half_write + half_added[2:0];
-          if (skip_half) begin
-            half[half_write] <= arrive_data[31:0];
-          end else begin
-            half[half_write] <= arrive_data[63:32];
-            half[half_write + 3'd1] <= arrive_data[31:0];
-          end
         end
         if (pop_half) begin
           half_read <= half_read + 3'd1;
         end
         half_count <= half_count + half_added - 4'(pop_half);
+      end
+    end
+  end
+
+  // One clock gate per half, open in the cycle that writes it. The arriving
+  // word fills the half at half_write and, unless the first half is skipped,
+  // the one after it.
+  logic setup_start;
+
+  assign setup_start = busy && setup_left == SETUP_CYCLES;
+
+  for (genvar i = 0; i < HALVES; i++) begin : g_half
+    logic half_clk;
+    logic first_half;
+    logic second_half;
+    logic half_load;
+
+    assign first_half = half_write == 3'(i);
+    assign second_half = !skip_half && half_write + 3'd1 == 3'(i);
+    assign half_load = !setup_start && arrive && (first_half || second_half);
+
+    clock_gate u_half_gate (
+      .clk(clk),
+      .enable(half_load),
+      .test_enable(scan_en),
+      .clk_out(half_clk)
+    );
+
+    always_ff @(posedge half_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half[i] <= '0;
+      end else if (first_half && !skip_half) begin
+        half[i] <= arrive_data[63:32];
+      end else begin
+        half[i] <= arrive_data[31:0];
       end
     end
   end

@@ -10,6 +10,7 @@ module mode_adapt
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
   input  logic        fifo_valid,
   input  logic [7:0]  fifo_data,
@@ -192,31 +193,63 @@ module mode_adapt
   end
 
   // Word assembly
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic word_clk;
+  logic word_load;
+
+  assign word_load = accept | data_byte;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_load),
+    .test_enable(scan_en),
+    .clk_out(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_reg <= '0;
     end else if (accept) begin
       word_reg <= {word_reg[47:0], crc_stored_reg};
-    end else if (data_byte) begin
+    end else begin
       word_reg <= {word_reg[47:0], byte_reg};
+    end
+  end
+
+  // Queue write
+  logic write_clk;
+  logic write_load;
+
+  assign write_load = !hold && data_byte && (last_byte || word_end);
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_load),
+    .test_enable(scan_en),
+    .clk_out(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_data_reg <= '0;
+    end else if (last_byte) begin
+      wr_data_reg <= {word_reg[23:0], byte_reg, 2'b10, issy_reg, dnp_reg};
+    end else begin
+      wr_data_reg <= {word_reg, byte_reg};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid_reg <= 1'b0;
-      wr_data_reg <= '0;
       last_word_reg <= 1'b0;
     end else if (hold) begin
       wr_valid_reg <= 1'b0;
       last_word_reg <= 1'b0;
     end else if (data_byte && last_byte) begin
       wr_valid_reg <= 1'b1;
-      wr_data_reg <= {word_reg[23:0], byte_reg, 2'b10, issy_reg, dnp_reg};
       last_word_reg <= 1'b1;
     end else if (data_byte && word_end) begin
       wr_valid_reg <= 1'b1;
-      wr_data_reg <= {word_reg, byte_reg};
       last_word_reg <= 1'b0;
     end else if (written) begin
       wr_valid_reg <= 1'b0;

@@ -9,6 +9,7 @@ module out_formatter
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       tick_sync,
   input  logic                       ready_sync,
@@ -148,13 +149,31 @@ module out_formatter
   logic                       send_empty;
   logic [9:0]                 map_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Signaling clocks
+  logic staged_clk;
+  logic send_clk;
+
+  clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .test_enable(scan_en),
+    .clk_out(staged_clk)
+  );
+
+  clock_gate u_send_gate (
+    .clk(clk),
+    .enable(select),
+    .test_enable(scan_en),
+    .clk_out(send_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_blocks <= '0;
       staged_total <= '0;
       staged_rates <= '0;
       staged_share_err <= 1'b0;
-    end else if (stage_load) begin
+    end else begin
       staged_blocks <= stage_blocks;
       staged_total <= stage_total;
       staged_rates <= stage_rates;
@@ -164,7 +183,7 @@ module out_formatter
 
   // A stage_load in the select cycle is copied straight through, so that a
   // set loaded together with bank_done goes out with its own map.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       send_blocks <= '0;
       send_total <= '0;
@@ -172,7 +191,7 @@ module out_formatter
       send_share_err <= 1'b0;
       send_empty <= 1'b0;
       if_count <= '0;
-    end else if (select) begin
+    end else begin
       send_empty <= ~swap;
       if_count <= if_count + 32'd1;
       if (!swap) begin
@@ -458,18 +477,37 @@ module out_formatter
   assign send_bb = ~seq_active & fifo_count != 4'd0 & ready_sync;
   assign fifo_pop = slot & send_bb & bb_word_end;
 
+  // One clock gate per entry, open in the cycle that pushes into it
+  for (genvar i = 0; i < FIFO_WORDS; i++) begin : g_fifo
+    logic entry_clk;
+    logic entry_push;
+
+    assign entry_push = fifo_push && fifo_write == 3'(i);
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_push),
+      .test_enable(scan_en),
+      .clk_out(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_mem[i] <= '0;
+      end else begin
+        fifo_mem[i] <= {word_first, word_last, word_bytes, word_pipe, word_data};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= '0;
       fifo_read <= '0;
       fifo_count <= '0;
       bb_index <= '0;
-      for (int i = 0; i < FIFO_WORDS; i++) begin
-        fifo_mem[i] <= '0;
-      end
     end else begin
       if (fifo_push) begin
-        fifo_mem[fifo_write] <= {word_first, word_last, word_bytes, word_pipe, word_data};
         fifo_write <= fifo_write + 3'd1;
       end
       if (fifo_pop) begin

@@ -9,6 +9,7 @@ module pipe_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        soft_reset,
   input  logic        packer_in_frame,
   output logic        hold,
@@ -163,17 +164,34 @@ module pipe_queue
 
   // Holding register
   // The write data waits in mem_wdata_reg itself, since a read does not use it.
+  // Its gate opens on accept alone, because accept needs hold_reg low and clear
+  // needs it high, so the two never meet.
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .clk_out(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_addr_reg <= '0;
+      mem_wdata_reg <= '0;
+    end else begin
+      buffer_addr_reg <= wr_ptr_reg[8:0];
+      mem_wdata_reg <= wr_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_valid_reg <= 1'b0;
-      buffer_addr_reg <= '0;
-      mem_wdata_reg <= '0;
     end else if (clear) begin
       buffer_valid_reg <= 1'b0;
     end else if (accept) begin
       buffer_valid_reg <= 1'b1;
-      buffer_addr_reg <= wr_ptr_reg[8:0];
-      mem_wdata_reg <= wr_data;
     end else if (!read_now) begin
       buffer_valid_reg <= 1'b0;
     end

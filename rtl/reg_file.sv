@@ -7,6 +7,7 @@
 module reg_file (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            reg_req,
   input  logic            reg_we,
@@ -90,14 +91,29 @@ module reg_file (
   assign addr_counter = reg_addr[1:0];
 
   // Configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate serves the five registers, which keep their own address checks.
+  logic config_clk;
+  logic config_write;
+
+  assign config_write = write_en && (reg_addr == ADDR_CTRL || reg_addr == ADDR_PIPE_RESET
+                                     || reg_addr == ADDR_IF_CELLS || reg_addr == ADDR_IF_LENGTH
+                                     || reg_addr == ADDR_DESC_SET);
+
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_write),
+    .test_enable(scan_en),
+    .clk_out(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       sched_en <= 1'b0;
       pipe_reset <= '0;
       if_cells <= '0;
       if_length <= '0;
       desc_set <= '0;
-    end else if (write_en) begin
+    end else begin
       if (reg_addr == ADDR_CTRL) begin
         sched_en <= reg_wdata[0];
       end
@@ -146,11 +162,23 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic irq_en_clk;
+  logic irq_en_write;
+
+  assign irq_en_write = write_en && (reg_addr == ADDR_IRQ_EN);
+
+  clock_gate u_irq_en_gate (
+    .clk(clk),
+    .enable(irq_en_write),
+    .test_enable(scan_en),
+    .clk_out(irq_en_clk)
+  );
+
+  always_ff @(posedge irq_en_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_en_low <= '0;
       irq_en_ovf <= '0;
-    end else if (write_en && (reg_addr == ADDR_IRQ_EN)) begin
+    end else begin
       irq_en_low <= reg_wdata[4:0];
       irq_en_ovf <= reg_wdata[11:8];
     end
@@ -182,17 +210,9 @@ module reg_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_busy <= 1'b0;
-      mem_write <= 1'b0;
-      mem_hist <= 1'b0;
-      mem_row <= '0;
       host_req <= 1'b0;
     end else begin
       host_req <= mem_go;
-      if (mem_ctrl_write) begin
-        mem_write <= reg_wdata[30];
-        mem_hist <= reg_wdata[28];
-        mem_row <= reg_wdata[7:0];
-      end
       if (mem_go) begin
         mem_busy <= 1'b1;
       end else if (host_done) begin
@@ -201,22 +221,70 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Access setup
+  logic mem_ctrl_clk;
+
+  clock_gate u_mem_ctrl_gate (
+    .clk(clk),
+    .enable(mem_ctrl_write),
+    .test_enable(scan_en),
+    .clk_out(mem_ctrl_clk)
+  );
+
+  always_ff @(posedge mem_ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_write <= 1'b0;
+      mem_hist <= 1'b0;
+      mem_row <= '0;
+    end else begin
+      mem_write <= reg_wdata[30];
+      mem_hist <= reg_wdata[28];
+      mem_row <= reg_wdata[7:0];
+    end
+  end
+
+  // Data registers, loaded by the host or by a finished read
+  logic mem_read_done;
+  logic data_hi_clk;
+  logic data_hi_load;
+  logic data_lo_clk;
+  logic data_lo_load;
+
+  assign mem_read_done = host_done && !mem_write;
+  assign data_hi_load = mem_busy ? mem_read_done : write_en && (reg_addr == ADDR_MEM_DATA_HI);
+  assign data_lo_load = mem_busy ? mem_read_done : write_en && (reg_addr == ADDR_MEM_DATA_LO);
+
+  clock_gate u_data_hi_gate (
+    .clk(clk),
+    .enable(data_hi_load),
+    .test_enable(scan_en),
+    .clk_out(data_hi_clk)
+  );
+
+  clock_gate u_data_lo_gate (
+    .clk(clk),
+    .enable(data_lo_load),
+    .test_enable(scan_en),
+    .clk_out(data_lo_clk)
+  );
+
+  always_ff @(posedge data_hi_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_data_hi <= '0;
+    end else if (mem_busy) begin
+      mem_data_hi <= mem_hist ? host_rdata[63:32] : {16'd0, host_rdata[47:32]};
+    end else begin
+      mem_data_hi <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge data_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mem_data_lo <= '0;
     end else if (mem_busy) begin
-      if (host_done && !mem_write) begin
-        mem_data_hi <= mem_hist ? host_rdata[63:32] : {16'd0, host_rdata[47:32]};
-        mem_data_lo <= host_rdata[31:0];
-      end
-    end else if (write_en) begin
-      if (reg_addr == ADDR_MEM_DATA_HI) begin
-        mem_data_hi <= reg_wdata;
-      end
-      if (reg_addr == ADDR_MEM_DATA_LO) begin
-        mem_data_lo <= reg_wdata;
-      end
+      mem_data_lo <= host_rdata[31:0];
+    end else begin
+      mem_data_lo <= reg_wdata;
     end
   end
 
@@ -280,34 +348,45 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
+  // One gate per pipe, open on a clear or any of the pipe's events. The
+  // counters keep their own event and saturation checks.
+  for (genvar p = 0; p < 4; p++) begin : g_counter
+    logic counter_clk;
+    logic counter_load;
+
+    assign counter_load = counter_clear[p] || pkt_event[p] || null_event[p] || drop_event[p]
+                          || ovf_event[p];
+
+    clock_gate u_counter_gate (
+      .clk(clk),
+      .enable(counter_load),
+      .test_enable(scan_en),
+      .clk_out(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
         pkt_count[p] <= '0;
         null_count[p] <= '0;
         drop_count[p] <= '0;
         ovf_count[p] <= '0;
-      end
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (counter_clear[p]) begin
-          pkt_count[p] <= {15'd0, pkt_event[p]};
-          null_count[p] <= {15'd0, null_event[p]};
-          drop_count[p] <= {15'd0, drop_event[p]};
-          ovf_count[p] <= {15'd0, ovf_event[p]};
-        end else begin
-          if (pkt_event[p] && (pkt_count[p] != 16'hFFFF)) begin
-            pkt_count[p] <= pkt_count[p] + 16'd1;
-          end
-          if (null_event[p] && (null_count[p] != 16'hFFFF)) begin
-            null_count[p] <= null_count[p] + 16'd1;
-          end
-          if (drop_event[p] && (drop_count[p] != 16'hFFFF)) begin
-            drop_count[p] <= drop_count[p] + 16'd1;
-          end
-          if (ovf_event[p] && (ovf_count[p] != 16'hFFFF)) begin
-            ovf_count[p] <= ovf_count[p] + 16'd1;
-          end
+      end else if (counter_clear[p]) begin
+        pkt_count[p] <= {15'd0, pkt_event[p]};
+        null_count[p] <= {15'd0, null_event[p]};
+        drop_count[p] <= {15'd0, drop_event[p]};
+        ovf_count[p] <= {15'd0, ovf_event[p]};
+      end else begin
+        if (pkt_event[p] && (pkt_count[p] != 16'hFFFF)) begin
+          pkt_count[p] <= pkt_count[p] + 16'd1;
+        end
+        if (null_event[p] && (null_count[p] != 16'hFFFF)) begin
+          null_count[p] <= null_count[p] + 16'd1;
+        end
+        if (drop_event[p] && (drop_count[p] != 16'hFFFF)) begin
+          drop_count[p] <= drop_count[p] + 16'd1;
+        end
+        if (ovf_event[p] && (ovf_count[p] != 16'hFFFF)) begin
+          ovf_count[p] <= ovf_count[p] + 16'd1;
         end
       end
     end

@@ -203,12 +203,21 @@ module scheduler
   assign bank_done = (state == FINISH) && running;
   assign stage_load = bank_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic done_clk;
+
+  clock_gate u_done_gate (
+    .clk(clk),
+    .enable(bank_done),
+    .test_enable(scan_en),
+    .clk_out(done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_cycles <= '0;
       alloc_number <= '0;
       history_valid <= 1'b0;
-    end else if (bank_done) begin
+    end else begin
       alloc_cycles <= cycle_count;
       alloc_number <= alloc_number + 8'd1;
       history_valid <= 1'b1;
@@ -377,7 +386,33 @@ module scheduler
   assign hand = pool[24] ? pool_last : room[NUM_PIPES-1];
 
   // Per-pipe datapath
+  // Every load below waits for a step flag or start, so one gate opens on
+  // any of them. pass_avail is left out because it only comes with pass_pool.
+  logic datapath_clk;
+  logic datapath_load;
+
+  assign datapath_load = start || setup_word_b || setup_word_a || setup_room || setup_floor
+                         || setup_check || pass_first || pass_pool || pass_rest
+                         || (|hand_pipe) || settle_occ;
+
+  clock_gate u_datapath_gate (
+    .clk(clk),
+    .enable(datapath_load),
+    .test_enable(scan_en),
+    .clk_out(datapath_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_err_event <= 1'b0;
+      desc_err_event <= 1'b0;
+    end else begin
+      share_err_event <= setup_check && share_over;
+      desc_err_event <= setup_check && !(&valid);
+    end
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       share <= '0;
       cells <= '0;
@@ -398,12 +433,7 @@ module scheduler
       floor_diff <= '0;
       share_err <= 1'b0;
       desc_flags <= '0;
-      share_err_event <= 1'b0;
-      desc_err_event <= 1'b0;
     end else begin
-      share_err_event <= 1'b0;
-      desc_err_event <= 1'b0;
-
       if (setup_word_b) begin
         setup_occupancy <= history_valid ? hist_rdata[63:40] : 24'd0;
         setup_drain <= desc_rdata[23:0];
@@ -435,8 +465,6 @@ module scheduler
         share_err <= share_over;
         pool <= {1'b0, share_slack};
         desc_flags <= ~valid;
-        share_err_event <= share_over;
-        desc_err_event <= !(&valid);
       end
 
       if (pass_first) begin
@@ -619,7 +647,21 @@ module scheduler
   end
 
   // Block counts
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens for the whole STEP state, because slot_step comes from
+  // the lanes' budget compare and is too late for it.
+  logic blocks_clk;
+  logic blocks_load;
+
+  assign blocks_load = start || (state == STEP);
+
+  clock_gate u_blocks_gate (
+    .clk(clk),
+    .enable(blocks_load),
+    .test_enable(scan_en),
+    .clk_out(blocks_clk)
+  );
+
+  always_ff @(posedge blocks_clk or negedge rst_n) begin
     if (!rst_n) begin
       blocks <= '0;
     end else if (start) begin
@@ -687,14 +729,31 @@ module scheduler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Merge clock
+  // One gate covers the due times, the entry counts and the frame-map write
+  // address, data and count. The due times and counts load in every open
+  // cycle, since the gate is open only at a start, a divider load or in MERGE.
+  // The map registers keep their own conditions.
+  logic merge_clk;
+  logic merge_load;
+
+  assign merge_load = start || divide_load || (state == MERGE);
+
+  clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_load),
+    .test_enable(scan_en),
+    .clk_out(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       due <= '0;
       left <= '0;
     end else if (start || divide_load) begin
       due <= '0;
       left <= divide_load ? blocks : '0;
-    end else if (state == MERGE) begin
+    end else begin
       for (int p = 0; p < NUM_PIPES; p++) begin
         if (wins[p]) begin
           due[p] <= due[p] + interval[p];
@@ -709,14 +768,20 @@ module scheduler
     if (!rst_n) begin
       map_we <= 1'b0;
       map_bank <= 1'b0;
-      map_addr <= '0;
-      map_wdata <= '0;
-      map_count <= '0;
     end else begin
       map_we <= (state == MERGE) && (pending != '0) && running;
       if (state == SETTLE) begin
         map_bank <= target_bank;
       end
+    end
+  end
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_addr <= '0;
+      map_wdata <= '0;
+      map_count <= '0;
+    end else begin
       if (start) begin
         map_count <= '0;
       end else if ((state == MERGE) && (pending != '0)) begin
@@ -795,9 +860,23 @@ module scheduler
       end else if (host_hist_issue) begin
         hist_addr <= host_access_row;
       end
-      if (sched_hist_write) begin
-        hist_wdata <= {start_level[history_pipe], granted[history_pipe], blocks[history_pipe], alloc_number};
-      end
+    end
+  end
+
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk(clk),
+    .enable(sched_hist_write),
+    .test_enable(scan_en),
+    .clk_out(history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_wdata <= '0;
+    end else begin
+      hist_wdata <= {start_level[history_pipe], granted[history_pipe], blocks[history_pipe], alloc_number};
     end
   end
 

@@ -161,6 +161,7 @@ module yeppoon_core (
   mode_adapt u_adapt0 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .hold(pipe_hold[0]),
     .fifo_valid(fifo_valid[0]),
     .fifo_data(fifo_data[0]),
@@ -182,6 +183,7 @@ module yeppoon_core (
   pipe_queue u_queue0 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .soft_reset(pipe_reset[0]),
     .packer_in_frame(in_frame[0]),
     .hold(pipe_hold[0]),
@@ -246,6 +248,7 @@ module yeppoon_core (
   mode_adapt u_adapt1 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .hold(pipe_hold[1]),
     .fifo_valid(fifo_valid[1]),
     .fifo_data(fifo_data[1]),
@@ -267,6 +270,7 @@ module yeppoon_core (
   pipe_queue u_queue1 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .soft_reset(pipe_reset[1]),
     .packer_in_frame(in_frame[1]),
     .hold(pipe_hold[1]),
@@ -331,6 +335,7 @@ module yeppoon_core (
   mode_adapt u_adapt2 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .hold(pipe_hold[2]),
     .fifo_valid(fifo_valid[2]),
     .fifo_data(fifo_data[2]),
@@ -352,6 +357,7 @@ module yeppoon_core (
   pipe_queue u_queue2 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .soft_reset(pipe_reset[2]),
     .packer_in_frame(in_frame[2]),
     .hold(pipe_hold[2]),
@@ -416,6 +422,7 @@ module yeppoon_core (
   mode_adapt u_adapt3 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .hold(pipe_hold[3]),
     .fifo_valid(fifo_valid[3]),
     .fifo_data(fifo_data[3]),
@@ -437,6 +444,7 @@ module yeppoon_core (
   pipe_queue u_queue3 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .soft_reset(pipe_reset[3]),
     .packer_in_frame(in_frame[3]),
     .hold(pipe_hold[3]),
@@ -501,6 +509,7 @@ module yeppoon_core (
   bb_packer u_packer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .entry_valid(entry_valid),
     .entry_pipe(entry_pipe),
     .entry_rate(entry_rate),
@@ -676,6 +685,7 @@ module yeppoon_core (
   out_formatter u_format (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .tick_sync(tick_sync),
     .ready_sync(ready_sync),
     .tick(tick),
@@ -792,6 +802,7 @@ module yeppoon_core (
   reg_file u_regs (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
