@@ -16,10 +16,12 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(RUN) klayout -n sg13
 
 # Clock trees and repair after them
 $(STAMPS)/4_cts: $(STAMPS)/3_place FORCE
-	$(call stamp,$< flow/cts.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< flow/cts.tcl flow/clock_power.tcl flow/gate_shares.tcl $(SETTINGS) $(SDC))
 
+# The tree's power is judged here, at the typical corner
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/4_cts | $(FLOW_DIR)/3_place.odb
 	$(RUN) $(OPENROAD) -threads 8 -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl > /dev/null
+	POWER_STAGE=4_cts $(RUN) $(OPENROAD) -threads 8 -log $(FLOW_DIR)/logs/4_cts_power.log flow/clock_power.tcl > /dev/null
 
 cts: $(FLOW_DIR)/4_cts.odb
 

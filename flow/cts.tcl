@@ -348,15 +348,30 @@ foreach {name clock} $mux_clocks {
 }
 
 # Trees for clk_core from its pad, and for the stream and SPI clocks from
-# their muxes. The kit's fanout limit of 8 binds the clock nets too.
+# their muxes. The kit's fanout limit of 8 binds the clock nets too, so
+# each leaf buffer takes a cluster of at most 8 sinks within 60 um.
+#
+# Left to itself the builder put sg13g2_buf_16 at every level and a buffer
+# every 100 um, 15 to 16 deep, and the clock network took 30.11 mW of the
+# chip's 76.21 mW (run v1_1). The root and trunk now get sg13g2_buf_8
+# every 200 um, and the leaves sg13g2_buf_4, which drives 8 clock pins and
+# 60 um of wire within the 0.18 ns slow-corner limit, where sg13g2_buf_2
+# reached 0.173 ns before routing (run record power_tree). With the largest
+# buffer as root the builder also put it at 216 branch points. Levels are
+# balanced, and the tree's nets get no non-default rule, since timing
+# repair after the tree can stop on one (ODB-0445).
 set max_fanout 8
 repair_clock_inverters
 estimate_parasitics -placement
 clock_tree_synthesis \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 200 \
   -balance_levels \
   -apply_ndr none
 repair_clock_nets

@@ -86,9 +86,11 @@ remove_buffers
 unset_dont_touch $scan_tails
 
 # Outline
+# The core width was frozen with the RTL. The planned area is still
+# reported, so a change of cell area shows against it.
 set core_area [expr {($cell_area * $area_growth + $macro_area) / $target_utilization}]
 set core_h [snap $core_height $row_height floor]
-set core_w [snap [expr {$core_area / $core_h}] $site_width ceil]
+set core_w $core_width
 set core_x0 [snap $ring_margin $site_width ceil]
 set core_y0 [snap $ring_margin $row_height ceil]
 set core_x1 [expr {$core_x0 + $core_w}]

@@ -47,11 +47,14 @@ set kept_instances {scan_port/u_tail}
 # cell area and the clock tree with setup and hold repair another 12.7% (run
 # record trial_route), 21% in all, so the core is sized for 22% growth.
 # route_growth is the measured growth from placement to the routed design,
-# with which the placed design is held to the routed target.
+# with which the placed design is held to the routed target. The outline
+# of run record freeze is kept since then: its core width, 4,385 sites, is
+# fixed below, and the height follows from the pad rows.
 set target_utilization 0.52
 set area_growth 1.22
 set route_growth 1.13
 set core_height 1550.0
+set core_width 2104.80
 set ring_margin 360.0
 set site CoreSite
 set site_width 0.48

@@ -32,3 +32,19 @@ check-spi-select-bad: $(SPI_SELECT_DIR)/obj/bench
 	  grep -qF -- "$$line" $(SPI_SELECT_DIR)/bad.log || { echo "the bench missed: $$line"; exit 1; }; \
 	done < $(SPI_SELECT_BAD)/expected.txt
 	@echo "the SPI select assertion failed on the bad input as expected"
+
+# Clock gates' enable shares in the workload, for the tree stage's power
+# report. flow/gate_shares.tcl is committed; rerun this after an RTL change.
+GATE_SHARES_DIR := build/power/gate_shares
+.PHONY: gate-shares
+
+$(GATE_SHARES_DIR)/obj/bench: $(BENCH_SOURCES) tb/yeppoon_tb_tests.svh scripts/power/trace_top.sv
+	@mkdir -p $(GATE_SHARES_DIR)
+	$(RUN) verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  -j 4 --Mdir $(@D) --top-module trace_top -o bench -Itb -Imodel -Irtl $(BENCH_SOURCES) scripts/power/trace_top.sv \
+	  > $(GATE_SHARES_DIR)/build.log 2>&1 || { tail -n 30 $(GATE_SHARES_DIR)/build.log; exit 1; }
+
+gate-shares: $(GATE_SHARES_DIR)/obj/bench
+	$(RUN) $< +test=workload +period_ns=8.696 +vcd=$(GATE_SHARES_DIR)/workload.vcd > $(GATE_SHARES_DIR)/run.log 2>&1
+	@grep -qx 'BENCH PASS' $(GATE_SHARES_DIR)/run.log || { tail -n 20 $(GATE_SHARES_DIR)/run.log; exit 1; }
+	python3 scripts/power/gate_shares.py $(GATE_SHARES_DIR)/workload.vcd flow/gate_shares.tcl
