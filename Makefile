@@ -192,6 +192,7 @@ check-scan-protocol-bad: $(CHECKS)/scan_shift/yeppoon_chip_scan.v
 include scripts/bench_checks.mk
 include scripts/read_path.mk
 include scripts/views.mk
+include scripts/power/power.mk
 
 checks: check-reset-x check-reset-x-bad check-scan check-scan-bad check-scan-protocol-bad check-spi-select-bad \
   check-read-path-placed check-read-path-placed-bad
