@@ -113,7 +113,13 @@ proc pin_iterms {pins} {
 # Buffer in front of the pins, and the arrival that results
 proc add_branch_buffer {name pins master location} {
   set net [[lindex [pin_iterms $pins] 0] getNet]
-  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
+  # Pins one by one: a pin list of a gate in a generate block carries
+  # escaped brackets, and get_pins then found nothing (run v1_2's first build)
+  set loads [lmap pin $pins { sta::find_pin $pin }]
+  if {"NULL" in $loads} {
+    error "a pin of $pins is not in the timing graph"
+  }
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $loads \
     -location $location -buffer_name ${name}_clkbuf -net_name ${name}_clk
   set driver [driver_of [[lindex [pin_iterms $pins] 0] getNet]]
   lappend ::branch_buffers [[$driver getInst] getName]
@@ -237,6 +243,11 @@ proc delay_branch {name pins leaves target} {
     incr added
   }
   return $added
+}
+
+# Name of a gate's branch buffers, without the brackets of a generate block
+proc gate_branch_name {gate} {
+  string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_core. ""} $gate] _] _
 }
 
 # Register clock pins below a clock gate, through the buffers of its tree
@@ -446,7 +457,7 @@ set core_mean [mean [arrivals $free_pins clk_core slow]]
 foreach gate $gates {
   set local [expr {[mean [arrivals [gated_leaves $gate] clk_core slow]] - [arrival_ns $gate/CLK clk_core slow]}]
   [[$block findInst $gate] findITerm CLK] disconnect
-  hang_on_tap [string map {u_core. "" . _} $gate] [list $gate/CLK] [expr {$core_mean - $local}]
+  hang_on_tap [gate_branch_name $gate] [list $gate/CLK] [expr {$core_mean - $local}]
 }
 puts "removed [remove_unloaded_tree_buffers] unloaded tree buffers"
 estimate_parasitics -placement
@@ -531,7 +542,7 @@ estimate_parasitics -placement
 set free_mean [mean [arrivals $free_pins clk_core slow]]
 set trims 0
 foreach gate $gates {
-  incr trims [delay_branch [string map {u_core. "" . _} $gate] [list $gate/CLK] [gated_leaves $gate] $free_mean]
+  incr trims [delay_branch [gate_branch_name $gate] [list $gate/CLK] [gated_leaves $gate] $free_mean]
 }
 foreach macro $macro_names {
   set target [expr {[mean [arrivals $macro_partners($macro) clk_core slow]] - $macro_lead}]
