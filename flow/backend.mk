@@ -16,20 +16,26 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(RUN) klayout -n sg13
 
 # Clock trees and repair after them
 $(STAMPS)/4_cts: $(STAMPS)/3_place FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_power.tcl flow/gate_shares.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$< flow/cts.tcl $(SETTINGS) $(SDC))
 
-# The tree's power is judged here, at the typical corner
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/4_cts | $(FLOW_DIR)/3_place.odb
 	$(RUN) $(OPENROAD) -threads 8 -log $(FLOW_DIR)/logs/4_cts.log flow/cts.tcl > /dev/null
+
+# The tree's power is judged here, at the typical corner, in a target of its
+# own so that a failing report leaves the tree's database in place
+$(STAMPS)/4_cts_power: $(STAMPS)/4_cts FORCE
+	$(call stamp,$< flow/clock_power.tcl flow/gate_shares.tcl)
+
+$(FLOW_DIR)/reports/4_cts_clock_power.txt: $(STAMPS)/4_cts_power | $(FLOW_DIR)/4_cts.odb
 	POWER_STAGE=4_cts $(RUN) $(OPENROAD) -threads 8 -log $(FLOW_DIR)/logs/4_cts_power.log flow/clock_power.tcl > /dev/null
 
-cts: $(FLOW_DIR)/4_cts.odb
+cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clock_power.txt
 
 # Global route
 $(STAMPS)/5_1_grt: $(STAMPS)/4_cts FORCE
 	$(call stamp,$< flow/grt.tcl)
 
-$(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt | $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt | $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clock_power.txt
 	$(RUN) $(OPENROAD) -threads 8 -log $(FLOW_DIR)/logs/5_1_grt.log flow/grt.tcl > /dev/null
 
 grt: $(FLOW_DIR)/5_1_grt.odb

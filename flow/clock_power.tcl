@@ -46,11 +46,15 @@ source flow/gate_shares.tcl
 set block [ord::get_db_block]
 set gated_cells {}
 dict for {gate share} $gate_shares {
+  # The database keeps a generate block's brackets escaped
   set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $gate]]
+  }
   if {$inst eq "NULL"} {
     error "no clock gate $gate in $stage"
   }
-  dict set gated_cells $gate $share
+  dict set gated_cells [$inst getName] $share
   set nets [list [[$inst findITerm GCLK] getNet]]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
