@@ -8,6 +8,8 @@ proc result {ok text} {
   }
 }
 
+source scripts/listed_misses.tcl
+
 proc um {value} {
   format %.2f [expr {double($value) / $::dbu}]
 }
@@ -229,7 +231,7 @@ proc layout_checks {} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
   lassign $::utilization_window low high
-  result [expr {$utilization >= $low && $utilization <= $high}] \
+  listed_result [expr {$utilization >= $low && $utilization <= $high}] final:utilization \
     [format "utilization %.2f%% within %.1f to %.1f%%: cells %.2f um2, macros %.2f um2, core %s um (%.2f um2), die %s um" \
       $utilization $low $high $cells $macros [box_um [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $core_area \
       [box_um [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]

@@ -10,6 +10,8 @@ proc result {ok what} {
   }
 }
 
+source scripts/listed_misses.tcl
+
 proc run_checks {} {
   global settings flow_dir
   uplevel #0 [list source $settings]
@@ -51,7 +53,8 @@ proc run_checks {} {
   # measured placement-to-route growth before the comparison.
   set routed [expr {100.0 * ($cells * $route_growth + $macros) / $core_area}]
   puts [format "placed utilization %.2f%%, expected after routing %.2f%% (cells times %.2f)" $utilization $routed $route_growth]
-  result [expr {abs($routed - 52.0) <= 1.0}] "expected routed utilization [format %.2f $routed]% within 1 point of 52%"
+  listed_result [expr {abs($routed - 52.0) <= 1.0}] floorplan:routed_utilization \
+    "expected routed utilization [format %.2f $routed]% within 1 point of 52%"
 
   # Keep-out: empty, blocked for placement and on every routing layer, and no grid inside
   lassign [keepout_box] kx0 ky0 kx1 ky1
