@@ -25,6 +25,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Power on the workload at the typical corner, release 1.2's target
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
 # Modes
 [[mode]]
 name = "func"
