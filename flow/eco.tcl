@@ -162,6 +162,8 @@ proc upsize_overloaded_drivers {} {
 # detour. Nets held out of repair (the capture registers' read nets),
 # clock nets and nets driven by a macro or a pad are left alone.
 set overload_buffer sg13g2_buf_4
+# The kit's fanout limit
+set max_fanout 8
 proc buffer_overloaded_drivers {} {
   set nets {}
   foreach check {max_slew max_capacitance} {
@@ -198,6 +200,72 @@ proc buffer_overloaded_drivers {} {
     incr buffered
   }
   puts "ECO: $buffered drivers without a stronger variant buffered"
+}
+
+# A driver over the fanout limit that repair leaves alone (in run v1_2 a
+# placement buffer on 13 of u_q2's A_BIST_DIN pins, in every round) has its
+# loads split into groups of at most the limit, by position, each behind a
+# buffer at the group's centre.
+proc split_fanout_misses {} {
+  set split 0
+  foreach pin_object [violating_pins max_fanout] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin_object]]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+    set points [lsort -integer -index 1 $points]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set first 0} {$first < [llength $points]} {incr first $::max_fanout} {
+      set group [lrange $points $first [expr {$first + $::max_fanout - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]) / $dbu}]
+      set name eco_fanout_[[$driver getInst] getName]_[expr {$first / $::max_fanout}]
+      insert_buffer -buffer_cell $::overload_buffer -net [sta::find_net [$net getName]] \
+        -load_pins [lmap point $group { sta::find_pin [lindex $point 0] }] \
+        -location [list $x $y] -buffer_name ${name}_buf -net_name ${name}_net
+      incr split
+    }
+    puts "ECO: [$net getName] with [llength $points] loads split behind [expr {([llength $points] + $::max_fanout - 1) / $::max_fanout}] buffers"
+  }
+  puts "ECO: $split fanout buffers added"
+}
+
+# In shift scan_en reaches every RESET_B through the reset bypass and the
+# reset trees, which the tree stage builds of strong buffers. Fanout repair
+# can put the smallest buffers into them, and in run v1_2 two sg13g2_buf_1
+# took 2.8 ns of a recovery path that missed by 0.77 ns at sign-off while
+# the round's estimate showed it met. Every sg13g2_buf_1 and sg13g2_buf_2
+# between a register's RESET_B and the first cell that is no buffer is
+# swapped for the overload buffer.
+proc upsize_reset_repeaters {} {
+  set swapped 0
+  set seen {}
+  set stronger [[ord::get_db] findMaster $::overload_buffer]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while 1 {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      if {![string match sg13g2_buf_* $master] || [dict exists $seen [$buffer getName]]} break
+      dict set seen [$buffer getName] 1
+      if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+        $buffer swapMaster $stronger
+        incr swapped
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+  puts "ECO: $swapped reset tree repeaters swapped for $::overload_buffer"
 }
 
 # The result is extracted again after the database is written, since
@@ -379,6 +447,7 @@ proc swap_lead_cells {} {
     [$::block findInst $name] swapMaster [[ord::get_db] findMaster $::lead_choice($name)]
   }
 }
+upsize_reset_repeaters
 if {$eco_mode eq "shift"} {
   repair_electrical
   upsize_overloaded_drivers
@@ -396,6 +465,7 @@ if {$eco_mode eq "shift"} {
 }
 # Last, so that no timing repair takes the buffers out again
 buffer_overloaded_drivers
+split_fanout_misses
 
 # Only new and resized cells may move: every other cell, decap included, is
 # locked while the legaliser runs. In the first try of run closure_eco it
