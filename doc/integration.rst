@@ -86,11 +86,13 @@ library is characterised at those corners with the I/O supply at 3.0, 3.3
 and 3.6 V. Every supply pad
 must be bonded, because each side's pair feeds the core ring on that side.
 
-In the whole sign-off run of run v1_1 the chip drew 76.21 mW on the
+In the whole sign-off run of run v1_2 the chip drew 42.38 mW on the
 bench's workload run (``test=workload``) in ``func`` at the typical corner:
-22.0 mW in the pads, 30.1 mW in the clock tree and 0.7 mW in the macros.
-The static IR drop with ideal supplies at the pads was 1.51% (18.1 mV) on
-``VDD`` and 1.36% (16.3 mV) on ``VSS``, against a limit of 3% per rail. The pads' own current is not in these figures.
+22.0 mW in the pads, 9.3 mW in the clock tree, 9.6 mW in the registers
+and 0.7 mW in the macros (run v1_1: 76.21 mW, 30.1 mW of it in the clock
+tree). The static IR drop with ideal supplies at the pads was 0.65%
+(7.75 mV) on ``VDD`` and 0.56% (6.76 mV) on ``VSS``, against a limit of 3%
+per rail. The pads' own current is not in these figures.
 
 Keep-out
 --------

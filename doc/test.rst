@@ -119,7 +119,7 @@ Scan test
 
 The flow stitches four chains after synthesis and ties each to a kept
 buffer at its end, which drives the scan-out pin through the test-mode
-output mux. The split below is that of the final database of run v1_1,
+output mux. The split below is that of the final database of run v1_2,
 as ``make final-checks`` traced and simulated it. The flow sets the split,
 so a rebuild can move flip-flops between chains, and the scan shift
 simulation prints this table for every netlist it checks.
@@ -127,11 +127,11 @@ simulation prints this table for every netlist it checks.
 =====  ============  ===============  ==========  =======  ============  ======
 chain  scan-in       scan-out         scan flops  lockups  falling edge  shift
 =====  ============  ===============  ==========  =======  ============  ======
-0      ``ts0_data``  ``out_data[0]``  1,499       1        0             1,499
-1      ``ts1_data``  ``out_data[1]``  1,498       1        0             1,498
-2      ``ts2_data``  ``out_data[2]``  1,498       3        1             1,499
-3      ``ts3_data``  ``out_data[3]``  1,498       3        0             1,498
-all                                   5,993       8        1
+0      ``ts0_data``  ``out_data[0]``  1,480       1        0             1,480
+1      ``ts1_data``  ``out_data[1]``  1,479       1        0             1,479
+2      ``ts2_data``  ``out_data[2]``  1,479       4        1             1,480
+3      ``ts3_data``  ``out_data[3]``  1,479       1        0             1,479
+all                                   5,917       7        1
 =====  ============  ===============  ==========  =======  ============  ======
 
 The columns give scan flip-flops, lockup latches, falling-edge flip-flops

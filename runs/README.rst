@@ -31,6 +31,9 @@ channel_block              ECO          -0.233    see rec.  see rec.  0         
 v1_1                       ECO, GDS     +0.167    0.000     +0.045    0         0      775,146     52.09
 v1_1_signoff               sign-off     +0.112    0.000     +0.045    0         0      775,146     52.09
 v1_1_release               release      +0.112    0.000     +0.045    0         0      775,146     52.09
+power_tree                 tree stage   see rec.  see rec.  see rec.  n/a       n/a    n/a         n/a
+v1_2                       ECO, GDS     +0.153    0.000     +0.050    0         0      707,081     50.00
+v1_2_signoff               sign-off     -0.766    see rec.  +0.050    0         0      707,081     50.00
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -54,7 +57,10 @@ fanout miss, and it was not adopted. v1_1 is the flow of release 1.1,
 built twice with the same result; v1_1_signoff is its whole sign-off run,
 which passed (its WNS is shift's ``spi_miso`` output at slow, func and
 bist +0.167 ns, and its hold is func's at fast), and v1_1_release is the
-release run on the same build.
+release run on the same build. power_tree rebuilt only the tree stage of
+run v1_1's placement with other buffer sizes. v1_2 is the flow of release
+1.2 with its clock gates and sized tree; v1_2_signoff is its whole
+sign-off run, whose WNS is shift's recovery from ``scan_en``.
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -107,5 +113,14 @@ Records
   step that buffers a driver with no stronger variant, the electrical
   class's three attempts, the two builds, the sign-off run and the
   release run.
+* `Power of release 1.1 <power_v1_1.rst>`_: where the 76.21 mW of run v1_1
+  goes, by clock, unit, cell level and register group, and how often each
+  register group loads in the workload.
+* `Clock tree sizes at the tree stage <power_tree.rst>`_ (power_tree): the
+  tree builder's buffer sizes and spacing, tried on run v1_1's placement
+  and judged by the tree stage's power report.
+* `Release 1.2 <v1_2.rst>`_ (v1_2, v1_2_signoff): the sized tree and the
+  clock gates through every stage, the macro leads from the tree stage to
+  the extraction, the power before and after, and the sign-off run.
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

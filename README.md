@@ -9,46 +9,56 @@ to a separate T2 modulator over a byte bus with a forwarded 57.5 MHz clock. The
 chip has about 35,000 logic cells with scan and eight SRAM macros inside a
 60-pad ring, and it is implemented flat as one level, `yeppoon_chip`.
 
-<img src="runs/v1_1.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_1">
+<img src="runs/v1_2.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_2">
+
+**Release 1.2 lowers the chip's power from 76.21 to 42.38 mW** on the
+bench's workload, against a target of at most 55.0 mW, with a clock tree
+sized for its loads and 44 clock gates on the registers that load rarely
+(run `v1_2`, [runs/v1_2.rst](runs/v1_2.rst); the power breakdown of release
+1.1 that decided them is in [runs/power_v1_1.rst](runs/power_v1_1.rst)).
+Release 1.2 is **not signed off yet**. The whole sign-off run of run v1_2
+failed on two items, one placement buffer left over the kit's fanout limit
+and a recovery miss in `shift`, whose causes are traced and fixed in the
+flow's ECO rounds (commit `125aebe`); run v1_3, the same build with that
+fix, was under way when this was written. Release 1.2 section below.
 
 **Release 1.1 is signed off.** The routed and filled chip with its seal
 ring from run `v1_1` (RTL of commit `3f09b41`, flow of commit `6d28a8a`)
 passed the whole sign-off run, SIGNOFF PASS with 29 checks passed, from a
 clean checkout with an empty `build/`, and its release run passed too
-(SIGNOFF PASS, 30 checks passed, the lock and the record among them). `signoff/pending` is empty. Release 1.1 is tagged `v1.1`;
-the record is [runs/v1_1.rst](runs/v1_1.rst).
+(SIGNOFF PASS, 30 checks passed, the lock and the record among them). Its
+record is [runs/v1_1.rst](runs/v1_1.rst).
 
-Release 1.0 (tag `v1.0`, run `v1_0`) was not signed off: its `electrical`
-check failed on three nets whose routes detour round the `u_q3` macro and
-whose drivers have no stronger variant. Run `v1_1` adds one step to each
-ECO round, which buffers such a driver; see Release 1.0 below and
+Release 1.0 (run `v1_0`) was not signed off: its `electrical` check failed
+on three nets whose routes detour round the `u_q3` macro and whose drivers
+have no stronger variant. Run `v1_1` adds one step to each ECO round, which
+buffers such a driver; see Release 1.0 below and
 [runs/v1_0.rst](runs/v1_0.rst).
-
-Every requirement that the project's own checks judge is met in run `v1_1`,
-the SRAM read path included: all 432 macro output bits reach their capture
-registers directly, since placement anchors those registers at the macros'
-data pins.
 
 ## Targets and results
 
-| target | specification | measured | from |
+Figures of release 1.2 come from run `v1_2`; release 1.1's are in
+[runs/v1_1.rst](runs/v1_1.rst).
+
+| target | specification | measured in run v1_2 | from |
 |---|---|---|---|
-| core clock, setup | 8.696 ns, slow corner, every mode | met: func and bist +0.167 ns, shift +0.112 ns (`spi_miso` output; recovery from `scan_en` +1.124 ns) | run v1_1, sign-off |
-| hold | every mode, slow and fast corners | met (+0.045 ns, func at fast) | run v1_1, sign-off |
-| clock-pin slew | at most 150 ps at typical | 59.1 ps | run v1_1, sign-off |
-| slew, capacitance, fanout | the kit's limits | met: no pin over in any mode or corner (run v1_0 missed on 3 nets) | run v1_1, sign-off |
-| size | about 31,000 cells with scan | 35,190 logic cells, 5,993 scan flops (13.5% over, see the specification's Size section) | runs cell_count, synth_adders |
+| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.38 mW (run v1_1: 76.21): clock 9.28, registers 9.57, pads 22.01, logic 0.83, macros 0.69 | sign-off |
+| core clock, setup | 8.696 ns, slow corner, every mode | func and bist met, +0.153 ns at slow; **shift missed**: recovery from `scan_en` -0.766 ns | sign-off |
+| hold | every mode, slow and fast corners | met, +0.050 ns (every mode at fast) | sign-off |
+| clock-pin slew | at most 150 ps at typical | 139.5 ps at `u_sched.alloc_cycles[10]` | sign-off |
+| slew, capacitance, fanout | the kit's limits | **missed** on one pin: `load_slew4176/X` drives 13 loads against 8, in every mode | sign-off |
+| size | about 31,000 cells with scan | 5,917 scan flops and 53 clock gates (run v1_1: 5,993 flops, 9 gates); 40,378 cells at synthesis against 45,901 | synthesis |
 | allocation | at most 1,024 cycles (four lanes) | 695 in the workload, 823 worst case by analysis | bench workload, specification |
 | packer | one 32-bit word per cycle | 1.0 | bench workload |
 | frame tick to first signaling byte | at most 9 cycles (8 in simulation) | 6 | bench workload |
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
-| SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make check-read-path, run v1_1 |
-| scan chains | 4, balanced within 5% | 1,499 / 1,498 / 1,498 / 1,498, shift simulation passes on the final netlist | make final-checks, run v1_1 |
-| utilization | 52% routed | 52.09% | run v1_1, sign-off |
-| outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | run v1_1, sign-off |
-| static IR drop | at most 3% per rail | 1.51% (18.1 mV), at 76.21 mW | run v1_1, sign-off |
-| keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks, run v1_1 |
-| DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | run v1_1, sign-off |
+| SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make final-checks |
+| scan chains | 4, balanced within 5% | 1,480 / 1,479 / 1,479 / 1,479, shift simulation passes on the final netlist | make final-checks |
+| utilization | 52% routed, within one point | **missed: 50.00%** (cells 707,081 um2; run v1_1 52.09%), listed in `scripts/listed_misses.txt`; see Release 1.2 | make final-checks |
+| outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | sign-off |
+| static IR drop | at most 3% per rail | 0.65% (7.75 mV) on VDD, 0.56% on VSS, at 42.38 mW | sign-off |
+| keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks |
+| DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | sign-off |
 
 The runs are recorded in [runs/](runs/README.rst).
 
@@ -83,7 +93,9 @@ printed when the lane ends, and `make ci` fails when either lane fails.
 A fresh clone at commit `ffab373` with an empty HOME passed `.ci/run` in
 8.4 minutes on an otherwise idle machine, one at `1fb53d9` in 10.6
 minutes beside a sign-off run, and one at `a2c5cab`, whose flow and checks
-are those of release 1.1, in 9.8 minutes beside a sign-off run.
+are those of release 1.1, in 9.8 minutes beside a sign-off run. With
+release 1.2's RTL and flow, a fresh clone at `659b246` passed in 6.3
+minutes beside a flow run.
 
 `make gds` runs the flow to the filled GDS, and every stage reruns when the
 content of its inputs changes. `make signoff` runs the project's checks on
@@ -96,6 +108,12 @@ signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
 that moves its figures. From an empty `build/` the flow took 72 minutes to
 the GDS on 8 threads on an otherwise idle machine, and 108 minutes beside
 other runs (both builds of run `v1_1`).
+
+`make power-report` breaks the power of the last whole sign-off run down
+by clock, unit, cell level and register group (`scripts/power/`), and
+`make gate-shares` measures the clock gates' enable shares on the RTL
+workload into `flow/gate_shares.tcl`, which the tree stage's power report
+reads; rerun it after an RTL change.
 
 ## Hand-off views
 
@@ -116,9 +134,91 @@ them too. None is committed.
 The timing models are written from the sign-off SDC of `func`, which sets
 driving cells on the inputs, so their input arcs include those drivers.
 
+## Releases
+
+Fresh clones do not carry tags, so each release is named by its commit.
+
+| release | commit | run | sign-off |
+|---|---|---|---|
+| 1.2 | not released yet | `v1_2` | SIGNOFF FAIL (`electrical`: one fanout; `slack`: `shift` recovery) |
+| 1.1 | `532998d` | `v1_1` | SIGNOFF PASS, release run passed |
+| 1.0 | `8eab26f` | `v1_0` | SIGNOFF FAIL (`electrical`, three nets) |
+
+Each stays buildable from its commit with `make signoff`.
+
+## What sign-off estimated or left out
+
+Sign-off's notes, the same in the runs of releases 1.1 and 1.2, say what
+its checks rest on besides full proofs and extractions:
+
+- The `rtl` check (RTL against the synthesised netlist) proves every
+  compare point but one, `u_core.u_packer.crc[3]`, which rests on 20,000
+  random cycles.
+- Power leaves out glitch power, since the workload runs without cell
+  delays.
+- The maximum and minimum RC corners are the nominal extraction with its
+  capacitance scaled by 1.12 and 0.88.
+- The crossings of scheme `other` are listed with their reasons but not
+  verified by the crossings check. The table below names what stands in
+  for each.
+- Static IR drop leaves out the pads' own current.
+
+| `other` crossing | what stands in for it |
+|---|---|
+| `u_spi.read_hold` to `u_spi.tx_shift` | Timing: the read data is stable for about 30 core cycles before the SPI side loads it (clocking section, Crossings). Bench: `test=spi` reads every register and checks every bit, and the workload's reads do the same. |
+| `rst_n` in `shift` and `bist` | Timing: sign-off times the release as recovery and removal in both modes (`scan_en` recovery in `shift`). Bench: `test=bist` releases the reset at 0.4, 2.2, 5.1 and 7.9 ns after a `clk_core` edge. |
+| `u_queue*.hold_reg` to the stream reset synchronisers | Bench: `test=resets` sets and clears a pipe's soft reset in mid-traffic and checks that pipe and the others. The release passes through the stream domain's own synchroniser, as for `rst_n`. |
+| `u_clocks.u_core_rst_sync.stage2_reg` to the SPI front end's clear | Timing: sign-off times the clear's release as recovery against `spi_sck`. Bench: `test=spi` runs transfers after reset, and `make check-spi-select-bad` shows the select assertion failing on a bad host. |
+
+## Release 1.2
+
+Release 1.2 brings the chip from 76.21 to 42.38 mW on the bench's
+workload, against its goal of at most 55.0 mW. It changes three things
+against release 1.1:
+
+- The clock tree is sized for its loads: `sg13g2_buf_8` at the root and on
+  the trunk every 200 um and `sg13g2_buf_4` leaves, in place of
+  `sg13g2_buf_16` at every level. The tree stage reports the tree's power
+  with the gates' workload shares (`reports/4_cts_clock_power.txt`); the
+  attempts that led there are in [runs/power_tree.rst](runs/power_tree.rst).
+- 44 clock gates stop the clock of 2,904 flip-flops that load rarely, as
+  the clocking section's Clock gating part plans them, reviewed as CG-1 to
+  CG-11 in the design review.
+- The core width is fixed at its frozen 2,104.80 um, since the synthesised
+  area that sized it has changed.
+
+Utilization is **not met**: the outline was frozen for 52% with release
+1.1's cells, and the sized tree and the gates take out about 68,000 um2
+of them, so the chip sits at 50.00%. Keeping 52% would need a smaller
+core, and the outline is frozen, or cells that serve no function. The
+floorplan and final checks list it in `scripts/listed_misses.txt`, so
+they pass with the miss printed as a note.
+
+Run v1_2 is the flow of commit `8e9920f`, built with `make gds` in a fresh
+clone; `make signoff SIGNOFF_ARGS=--record` on it passed the final checks
+(utilization listed), and the whole sign-off run took 54 minutes and
+ended in SIGNOFF FAIL: 27 checks passed, the power goal among them
+(42.38 mW), DRC and LVS clean, and two failed:
+
+- `electrical`: `load_slew4176/X`, a buffer from placement repair, drives 13
+  bits of `u_q2`'s `A_BIST_DIN` against the fanout limit of 8, in every
+  mode and corner. No ECO round repaired it.
+- `slack`: recovery in `shift` at the slow corner, -0.766 ns from `scan_en`
+  through the reset bypass to `u_queue1.mem_wdata_reg[42]/RESET_B`, 64
+  endpoints. Two `sg13g2_buf_1` that fanout repair had put into the reset
+  tree took 2.8 ns of the path, and the register's gated clock arrived
+  about 0.7 ns before the free-running ones. The shift-mode ECO round had
+  judged the path met on its estimates.
+
+Each ECO round now splits a driver over the fanout limit behind buffers
+and swaps the smallest buffers on the reset trees for `sg13g2_buf_4`
+(commit `125aebe`). Run v1_3 rebuilds the ECO stage and everything after
+it on run v1_2's own routed database, whose earlier stages the content
+stamps keep. The record is [runs/v1_2.rst](runs/v1_2.rst).
+
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`, and it is **signed off**. A fresh clone at
+Release 1.1 is tagged `v1.1` at commit `532998d`, and it is **signed off**. A fresh clone at
 commit `e4c3720` with an empty `build/` (build B of run `v1_1`; its flow
 files are those of `6d28a8a`) ran `make signoff SIGNOFF_ARGS=--record`:
 72 minutes to the GDS, the final checks and the views, and the whole
@@ -133,7 +233,7 @@ run and what it did not run are in [runs/v1_1.rst](runs/v1_1.rst).
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`, and it is **not signed off**. A fresh clone
+Release 1.0 is tagged `v1.0` at commit `8eab26f`, and it is **not signed off**. A fresh clone
 with an empty `build/` (build A of run `v1_0`, cloned at `11b9def`) ran
 `make signoff SIGNOFF_ARGS=--record`: 92 minutes to the GDS, then the final
 checks and the views. Its checkout was brought to commit `41949c7`, and on
@@ -149,32 +249,51 @@ the release run and what it did not run are in
 
 ## RTL freeze
 
-The RTL is frozen at commit `3f09b41`, and every run since was made from it.
-The outline that gives 52% is recorded in [runs/freeze.rst](runs/freeze.rst)
-and is a goal of the sign-off limits. A later RTL change needs a reason from
-a report, a review or a failing test.
+The RTL was frozen at commit `3f09b41`, and releases 1.0 and 1.1 were made
+from it. Release 1.2 changes it once, for the clock gates, with the
+reason from the power breakdown of release 1.1
+([runs/power_v1_1.rst](runs/power_v1_1.rst)) and the plan's review in the
+design review (CG-1 to CG-11). The outline that gave 52% is recorded in
+[runs/freeze.rst](runs/freeze.rst) and is a goal of the sign-off limits,
+and the core width is now fixed in the settings rather than sized from the
+synthesised area. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Known weaknesses
 
-- The ECO's first round reroutes about 2,500 nets whose driver or load it
-  moved, and the incremental global router, beside every routed net, finds
-  the channels between facing macros full and takes some of them round a
-  macro. In run `v1_1`, 23 nets after detailed routing and 42 on the final
-  database are longer than twice their pins' half-perimeter plus 200 um
-  (`scripts/detours.py`; run `v1_0`: 23 and 45). The round ends
-  worse than it began (setup -1.035 ns) and the later rounds repair it;
-  the step added in run `v1_1` buffers the drivers left over their limits.
+- Utilization is 50.00% against the specification's 52% within one point,
+  since the frozen outline held release 1.1's larger tree and enable muxes
+  (Release 1.2 above). It is listed, not met.
+- The gated branches spread the ``clk_core`` insertion at the slow corner
+  from 2.46 to 3.13 ns on run v1_2's extraction (0.665 ns; run v1_1 about
+  0.49 ns at the tree stage), because each gate hangs on its own tap with
+  the tree stage's placement estimate. The registers on port paths stay
+  within 0.261 ns, and the clocks check passes.
+- The worst clock-pin slew is 139 ps at the typical corner against the
+  150 ps limit (run v1_1: 59 ps), at the 21 registers behind the
+  allocation-statistics gate, which drives its leaf buffers itself.
+- The macro leads fall by 0.01 to 0.16 ns from the tree stage to the final
+  extraction in run v1_2, all in the same direction: the placement
+  estimate makes the long trunk wires slower than the extraction does, and
+  the registers hang deeper in the trunk than the macro branches
+  ([runs/v1_2.rst](runs/v1_2.rst)). The ECO's ladder brings them back
+  within 0.3 to 0.7 ns, `u_q1` at 0.371 ns. The tree stage's aim of
+  0.55 ns is not yet raised for it.
+- The ECO's first round reroutes nets whose driver or load it moved, and
+  the incremental global router, beside every routed net, takes some of
+  them round a macro when the channels between facing macros are full.
+  On the final database `scripts/detours.py` counts 23 nets longer than
+  twice their pins' half-perimeter plus 200 um in run v1_2 (run v1_1: 42).
   Keeping logic out of those channels at placement removed the detours but
   was not adopted (run `channel_block`, [runs/channel_block.rst](runs/channel_block.rst)).
-  The detours cost wire and delay; timing is met with them.
-- The macro clock leads drift by up to 0.19 ns between the tree stage and
-  the final extraction; the ECO trims them back with delay cells at the
-  macros' clock pins, which the final checks then judge. The drift's cause
-  was not traced.
 - Two mutants survive, the lost resets of `u_rx1.bit_count_reg` and
   `u_time.pps_event_reg`: no output can differ, for the reasons in
   [runs/closure_clean.rst](runs/closure_clean.rst). The bars allow them
-  (28 of 30 caught).
+  (28 of 30 caught). No mutant drawn in the new gating logic survived.
+- The gates' enables were compared against the ungated RTL once, in a
+  lock-step simulation of seven bench runs that found no difference in
+  3,089 signals; that comparison is not kept as a check, and the bench runs,
+  coverage, mutants, equivalence and gate-level simulation stand for it.
 - An RTL bench run from a random start with seed 2 fails the first ID read
   after reset in `test=spi` and `test=sched`. The cause is the simulator's
   two-state start, not the design: the SPI bit counter `u_spi.bit_count`
