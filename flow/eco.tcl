@@ -242,7 +242,8 @@ proc split_fanout_misses {} {
 # took 2.8 ns of a recovery path that missed by 0.77 ns at sign-off while
 # the round's estimate showed it met. Every sg13g2_buf_1 and sg13g2_buf_2
 # between a register's RESET_B and the first cell that is no buffer is
-# swapped for the overload buffer.
+# swapped for the overload buffer, right after repair_design like the lead
+# cells, since a swap before it stops it (EST-0104 in run v1_3's first try).
 proc upsize_reset_repeaters {} {
   set swapped 0
   set seen {}
@@ -447,14 +448,15 @@ proc swap_lead_cells {} {
     [$::block findInst $name] swapMaster [[ord::get_db] findMaster $::lead_choice($name)]
   }
 }
-upsize_reset_repeaters
 if {$eco_mode eq "shift"} {
   repair_electrical
+  upsize_reset_repeaters
   upsize_overloaded_drivers
   repair_timing -setup -setup_margin 0.15
   repair_electrical
 } else {
   repair_electrical
+  upsize_reset_repeaters
   swap_lead_cells
   upsize_overloaded_drivers
   repair_timing -setup_margin 0.15 -hold_margin 0.05
