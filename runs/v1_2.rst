@@ -165,7 +165,7 @@ the fast corner in every mode, clock-pin slew 139.5 ps at typical, IR drop
 the kit's DRC deck found nothing. The run wrote a ``runs/signoff.csv`` in
 its clone, which is not committed, since the run failed.
 
-Both failures come from the ECO rounds, and commit ``125aebe`` fixes them
+Both failures come from the ECO rounds, and commits ``125aebe`` and ``26b9f06`` fix them
 there: each round now splits a driver over the fanout limit into groups of
 at most eight loads behind ``sg13g2_buf_4``, and swaps every
 ``sg13g2_buf_1`` and ``sg13g2_buf_2`` between a ``RESET_B`` pin and its

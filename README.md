@@ -19,7 +19,7 @@ sized for its loads and 44 clock gates on the registers that load rarely
 Release 1.2 is **not signed off yet**. The whole sign-off run of run v1_2
 failed on two items, one placement buffer left over the kit's fanout limit
 and a recovery miss in `shift`, whose causes are traced and fixed in the
-flow's ECO rounds (commit `125aebe`); run v1_3, the same build with that
+flow's ECO rounds (commits `125aebe` and `26b9f06`); run v1_3, the same build with that
 fix, was under way when this was written. Release 1.2 section below.
 
 **Release 1.1 is signed off.** The routed and filled chip with its seal
@@ -212,7 +212,7 @@ ended in SIGNOFF FAIL: 27 checks passed, the power goal among them
 
 Each ECO round now splits a driver over the fanout limit behind buffers
 and swaps the smallest buffers on the reset trees for `sg13g2_buf_4`
-(commit `125aebe`). Run v1_3 rebuilds the ECO stage and everything after
+(commits `125aebe` and `26b9f06`). Run v1_3 rebuilds the ECO stage and everything after
 it on run v1_2's own routed database, whose earlier stages the content
 stamps keep. The record is [runs/v1_2.rst](runs/v1_2.rst).
 
