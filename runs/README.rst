@@ -34,6 +34,8 @@ v1_1_release               release      +0.112    0.000     +0.045    0         
 power_tree                 tree stage   see rec.  see rec.  see rec.  n/a       n/a    n/a         n/a
 v1_2                       ECO, GDS     +0.153    0.000     +0.050    0         0      707,081     50.00
 v1_2_signoff               sign-off     -0.766    see rec.  +0.050    0         0      707,081     50.00
+v1_3                       ECO, GDS     +0.087    0.000     +0.051    0         0      707,181     50.00
+v1_3_partial               sign-off     +0.087    0.000     +0.051    0         n/a    707,181     50.00
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -60,7 +62,10 @@ bist +0.167 ns, and its hold is func's at fast), and v1_1_release is the
 release run on the same build. power_tree rebuilt only the tree stage of
 run v1_1's placement with other buffer sizes. v1_2 is the flow of release
 1.2 with its clock gates and sized tree; v1_2_signoff is its whole
-sign-off run, whose WNS is shift's recovery from ``scan_en``.
+sign-off run, whose WNS is shift's recovery from ``scan_en``. v1_3 reran
+v1_2's ECO stage with the fix of its two failures, and v1_3_partial is the
+sign-off command's slack, electrical, clocks and power checks on it, all
+passed (its WNS is func's; shift +0.470 ns).
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -122,5 +127,8 @@ Records
 * `Release 1.2 <v1_2.rst>`_ (v1_2, v1_2_signoff): the sized tree and the
   clock gates through every stage, the macro leads from the tree stage to
   the extraction, the power before and after, and the sign-off run.
+* `ECO fix of run v1_2 <v1_3.rst>`_ (v1_3, v1_3_partial): the fanout split
+  and the reset repeaters in the ECO rounds, and the four sign-off checks
+  on the result.
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

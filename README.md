@@ -19,8 +19,10 @@ sized for its loads and 44 clock gates on the registers that load rarely
 Release 1.2 is **not signed off yet**. The whole sign-off run of run v1_2
 failed on two items, one placement buffer left over the kit's fanout limit
 and a recovery miss in `shift`, whose causes are traced and fixed in the
-flow's ECO rounds (commits `125aebe` and `26b9f06`); run v1_3, the same build with that
-fix, was under way when this was written. Release 1.2 section below.
+flow's ECO rounds (commits `125aebe` and `26b9f06`). Run v1_3, the same
+build with that fix, passes both (slack 60 of 60, electrical 28 of 28, with
+clocks and power, in a partial sign-off run); its whole sign-off run and
+the release run are still to be made. Release 1.2 section below.
 
 **Release 1.1 is signed off.** The routed and filled chip with its seal
 ring from run `v1_1` (RTL of commit `3f09b41`, flow of commit `6d28a8a`)
@@ -140,7 +142,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
-| 1.2 | not released yet | `v1_2` | SIGNOFF FAIL (`electrical`: one fanout; `slack`: `shift` recovery) |
+| 1.2 | not released yet | `v1_2`, `v1_3` | v1_2: SIGNOFF FAIL (`electrical`: one fanout; `slack`: `shift` recovery); v1_3: those checks pass, whole run not made |
 | 1.1 | `532998d` | `v1_1` | SIGNOFF PASS, release run passed |
 | 1.0 | `8eab26f` | `v1_0` | SIGNOFF FAIL (`electrical`, three nets) |
 
@@ -212,9 +214,16 @@ ended in SIGNOFF FAIL: 27 checks passed, the power goal among them
 
 Each ECO round now splits a driver over the fanout limit behind buffers
 and swaps the smallest buffers on the reset trees for `sg13g2_buf_4`
-(commits `125aebe` and `26b9f06`). Run v1_3 rebuilds the ECO stage and everything after
-it on run v1_2's own routed database, whose earlier stages the content
-stamps keep. The record is [runs/v1_2.rst](runs/v1_2.rst).
+(commits `125aebe` and `26b9f06`). Run v1_3 rebuilt the ECO stage and
+everything after it on run v1_2's own routed database, whose earlier
+stages the content stamps kept. On its final database `signoff run
+--only slack,electrical,clocks,power` passed all four: setup +0.087 ns in
+`func` and `bist` and +0.470 ns in `shift`, hold +0.051 ns, no electrical
+miss, clock-pin slew 139.5 ps, 42.39 mW; the final checks passed with the
+utilization listed. The whole sign-off run, `runs/signoff.csv` from it and
+the release run were not made on it yet, so release 1.2 is not signed off.
+The records are [runs/v1_2.rst](runs/v1_2.rst) and
+[runs/v1_3.rst](runs/v1_3.rst).
 
 ## Release 1.1
 
