@@ -122,9 +122,11 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants,placement,goals
 BENCH_JOBS ?= $(SIGNOFF_JOBS)
 
 # The outline's goal is judged on the placed database, since the die is
-# fixed from the floorplan on
+# fixed from the floorplan on. The power goal needs the routed chip and
+# its workload run, so this run leaves it to the whole sign-off run.
 bench: $(FLOW_DIR)/3_place.odb
-	$(SIGNOFF) --only $(CI_CHECKS) -D final_dir=$(FLOW_DIR) -D final_odb=3_place.odb -j $(BENCH_JOBS) --out $(SIGNOFF_OUT)/rtl
+	$(SIGNOFF) --only $(CI_CHECKS) -D final_dir=$(FLOW_DIR) -D final_odb=3_place.odb -D power_goal=signoff/placed_goals.toml \
+	  -j $(BENCH_JOBS) --out $(SIGNOFF_OUT)/rtl
 
 # Constraints of every mode and corner on the placed database
 early: $(FLOW_DIR)/3_place.odb

@@ -1,9 +1,12 @@
 # Sign-off configuration of the flat chip
-include = "signoff/yeppoon_chip.limits.toml"
+include = ["signoff/yeppoon_chip.limits.toml", "$power_goal"]
 design = "design.json"
 patience = 4
 
 [vars]
+# The power goal needs the final layout, so runs on the placed database
+# (make ci) name signoff/placed_goals.toml instead
+power_goal = "signoff/power_goal.toml"
 final_dir = "build/flow"
 final_odb = "6_final.odb"
 
@@ -24,11 +27,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# Power on the workload at the typical corner, release 1.2's target
-[[goal]]
-figure = "power_mw"
-max = 55.0
 
 # Modes
 [[mode]]

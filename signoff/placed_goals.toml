@@ -1,0 +1,1 @@
+# No goal beyond the locked ones can be measured on the placed database
