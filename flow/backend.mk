@@ -51,7 +51,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 
 # Timing ECO on the routed database
 $(STAMPS)/5_3_eco: $(STAMPS)/5_2_route FORCE
-	$(call stamp,$< flow/eco.tcl flow/backend.mk)
+	$(call stamp,$< flow/eco.tcl flow/macro_antennas.tcl flow/backend.mk)
 
 # Four rounds, each extracted afresh at its end: two by the flow's
 # constraints, the second repairing what the first left on the extraction

@@ -4,6 +4,7 @@
 # is extracted again at the end for the next round.
 source flow/settings.tcl
 source flow/procs.tcl
+source flow/macro_antennas.tcl
 set out $::env(FLOW_DIR)
 set reports $out/reports
 set eco_in $out/$::env(ECO_IN)
@@ -377,15 +378,23 @@ foreach line $lead_lines {
   puts "ECO: $line"
 }
 
+# A macro input over 80% of the antenna limit with the macro's own metal
+# gets a diode, the margin of the router's own repair at global route
+set antenna_misses [macro_antenna_misses $reports/${tag}_antennas_before.txt 0.8]
+
 set before [slack_line]
 set handle [open $reports/${tag}_summary.txt w]
 puts $handle "before: $before"
 puts $handle "before: [electrical_line]"
+puts $handle "before: [llength $antenna_misses] macro inputs over 80% of the antenna limit with the macro's own metal"
+foreach miss $antenna_misses {
+  puts $handle "  $miss"
+}
 foreach line $lead_lines {
   puts $handle $line
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_electrical_before.txt
-if {![has_violations] && ![llength $lead_lines]} {
+if {![has_violations] && ![llength $lead_lines] && ![llength $antenna_misses]} {
   puts $handle "nothing to repair"
   puts "ECO: nothing to repair ($before)"
   finish_round $handle
@@ -468,6 +477,7 @@ if {$eco_mode eq "shift"} {
 # Last, so that no timing repair takes the buffers out again
 buffer_overloaded_drivers
 split_fanout_misses
+set diodes [add_macro_diodes $antenna_misses macro_antenna_$tag]
 
 # Only new and resized cells may move: every other cell, decap included, is
 # locked while the legaliser runs. In the first try of run closure_eco it
@@ -694,8 +704,15 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/${tag}_antennas.txt
+set antenna_left [macro_antenna_misses $reports/${tag}_antennas_macro.txt 0.9]
 global_connect
 fail_on_floating_supply
+
+puts $handle "diodes added at macro inputs: $diodes"
+puts $handle "after: [llength $antenna_left] macro inputs over 90% of the antenna limit with the macro's own metal"
+foreach miss $antenna_left {
+  puts $handle "  $miss"
+}
 
 puts $handle "decap cells removed beside new or resized cells: $decap_removed"
 puts $handle $moved_off_line

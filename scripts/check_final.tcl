@@ -236,6 +236,12 @@ proc layout_checks {} {
       $utilization $low $high $cells $macros [box_um [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $core_area \
       [box_um [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
   puts "note: not counted, as neither core cells nor macros: [join [lmap {type count} $others { string cat "$count $type" }] {, }]"
+
+  # Antennas at the macros' inputs, with each macro's own metal
+  source flow/macro_antennas.tcl
+  set misses [macro_antenna_misses $checks/antennas_scratch.txt 0.9]
+  result [expr {![llength $misses]}] "macro input antennas with the macro's own metal: [llength $misses] over 90% of the limit"
+  report_offenders $misses
 }
 
 # Extraction of the final database, when the flow's own is not given
