@@ -36,6 +36,10 @@ v1_2                       ECO, GDS     +0.153    0.000     +0.050    0         
 v1_2_signoff               sign-off     -0.766    see rec.  +0.050    0         0      707,081     50.00
 v1_3                       ECO, GDS     +0.087    0.000     +0.051    0         0      707,181     50.00
 v1_3_partial               sign-off     +0.087    0.000     +0.051    0         n/a    707,181     50.00
+macro_antennas             ECO round    +0.132    n/a       +0.051    0         n/a    see rec.    n/a
+v1_4                       ECO, GDS     +0.096    0.000     +0.048    0         0      707,150     50.00
+v1_4_signoff               sign-off     +0.096    0.000     +0.048    0         0      707,150     50.00
+v1_4_release               release      +0.096    0.000     +0.048    0         0      707,150     50.00
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -65,7 +69,11 @@ run v1_1's placement with other buffer sizes. v1_2 is the flow of release
 sign-off run, whose WNS is shift's recovery from ``scan_en``. v1_3 reran
 v1_2's ECO stage with the fix of its two failures, and v1_3_partial is the
 sign-off command's slack, electrical, clocks and power checks on it, all
-passed (its WNS is func's; shift +0.470 ns).
+passed (its WNS is func's; shift +0.470 ns). macro_antennas is one ECO
+round with the macro-input diodes on v1_3's final database, outside the
+flow. v1_4 is the build of release 1.2 with those diodes, v1_4_signoff its
+whole sign-off run, which passed (its WNS is func's, shift +0.606 ns), and
+v1_4_release the release run on the same build.
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -130,5 +138,12 @@ Records
 * `ECO fix of run v1_2 <v1_3.rst>`_ (v1_3, v1_3_partial): the fanout split
   and the reset repeaters in the ECO rounds, and the four sign-off checks
   on the result.
+* `Antennas at the SRAM inputs <macro_antennas.rst>`_ (macro_antennas):
+  the kit's antenna deck with diodes counted by layer on v1_3's layout,
+  the macros' own metal that the router's check leaves out, and the ECO's
+  diodes at the macro inputs.
+* `Release 1.2 with diodes at the macro inputs <v1_4.rst>`_ (v1_4,
+  v1_4_signoff, v1_4_release): the build, its ECO rounds, the sign-off run
+  and the release run.
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

@@ -9,20 +9,18 @@ to a separate T2 modulator over a byte bus with a forwarded 57.5 MHz clock. The
 chip has about 35,000 logic cells with scan and eight SRAM macros inside a
 60-pad ring, and it is implemented flat as one level, `yeppoon_chip`.
 
-<img src="runs/v1_2.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_2">
+<img src="runs/v1_4.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_4">
 
-**Release 1.2 lowers the chip's power from 76.21 to 42.38 mW** on the
-bench's workload, against a target of at most 55.0 mW, with a clock tree
-sized for its loads and 44 clock gates on the registers that load rarely
-(run `v1_2`, [runs/v1_2.rst](runs/v1_2.rst); the power breakdown of release
-1.1 that decided them is in [runs/power_v1_1.rst](runs/power_v1_1.rst)).
-Release 1.2 is **not signed off yet**. The whole sign-off run of run v1_2
-failed on two items, one placement buffer left over the kit's fanout limit
-and a recovery miss in `shift`, whose causes are traced and fixed in the
-flow's ECO rounds (commits `125aebe` and `26b9f06`). Run v1_3, the same
-build with that fix, passes both (slack 60 of 60, electrical 28 of 28, with
-clocks and power, in a partial sign-off run); its whole sign-off run and
-the release run are still to be made. Release 1.2 section below.
+**Release 1.2 is signed off.** It lowers the chip's power from 76.21 to
+42.38 mW on the bench's workload, against a target of at most 55.0 mW,
+with a clock tree sized for its loads and 44 clock gates on the registers
+that load rarely (the power breakdown of release 1.1 that decided them is
+in [runs/power_v1_1.rst](runs/power_v1_1.rst)), and it puts antenna diodes
+at the SRAM inputs whose ratio passes the limit once the macros' own
+wiring is counted. Its build, run `v1_4`, passed the whole sign-off run
+(SIGNOFF PASS, 29 checks passed) and the release run; see Release 1.2
+below and [runs/v1_4.rst](runs/v1_4.rst). Utilization stays at 50.00%
+against 52%, a listed miss.
 
 **Release 1.1 is signed off.** The routed and filled chip with its seal
 ring from run `v1_1` (RTL of commit `3f09b41`, flow of commit `6d28a8a`)
@@ -39,26 +37,27 @@ buffers such a driver; see Release 1.0 below and
 
 ## Targets and results
 
-Figures of release 1.2 come from run `v1_2`; release 1.1's are in
+Figures of release 1.2 come from run `v1_4`; release 1.1's are in
 [runs/v1_1.rst](runs/v1_1.rst).
 
-| target | specification | measured in run v1_2 | from |
+| target | specification | measured in run v1_4 | from |
 |---|---|---|---|
-| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.38 mW (run v1_1: 76.21): clock 9.28, registers 9.57, pads 22.01, logic 0.83, macros 0.69 | sign-off |
-| core clock, setup | 8.696 ns, slow corner, every mode | func and bist met, +0.153 ns at slow; **shift missed**: recovery from `scan_en` -0.766 ns | sign-off |
-| hold | every mode, slow and fast corners | met, +0.050 ns (every mode at fast) | sign-off |
+| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.38 mW (run v1_1: 76.21): clock 9.27, registers 9.57, pads 22.01, logic 0.83, macros 0.69 | sign-off |
+| core clock, setup | 8.696 ns, slow corner, every mode | met: +0.096 ns in func and bist, +0.606 ns in shift | sign-off |
+| hold | every mode, slow and fast corners | met, +0.048 ns (func, shift and bist at fast) | sign-off |
 | clock-pin slew | at most 150 ps at typical | 139.5 ps at `u_sched.alloc_cycles[10]` | sign-off |
-| slew, capacitance, fanout | the kit's limits | **missed** on one pin: `load_slew4176/X` drives 13 loads against 8, in every mode | sign-off |
-| size | about 31,000 cells with scan | 5,917 scan flops and 53 clock gates (run v1_1: 5,993 flops, 9 gates); 40,378 cells at synthesis against 45,901 | synthesis |
+| slew, capacitance, fanout | the kit's limits | met on every pin, in every mode | sign-off |
+| antennas | the kit's rules | met by the router's count; every SRAM input within 90% of the limit with the macro's own wiring added | sign-off, make final-checks |
+| size | about 31,000 cells with scan | 5,917 scan flops and 53 clock gates (run v1_1: 5,993 flops, 9 gates); 40,354 cells at synthesis against 45,901 | synthesis |
 | allocation | at most 1,024 cycles (four lanes) | 695 in the workload, 823 worst case by analysis | bench workload, specification |
 | packer | one 32-bit word per cycle | 1.0 | bench workload |
 | frame tick to first signaling byte | at most 9 cycles (8 in simulation) | 6 | bench workload |
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
 | SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make final-checks |
 | scan chains | 4, balanced within 5% | 1,480 / 1,479 / 1,479 / 1,479, shift simulation passes on the final netlist | make final-checks |
-| utilization | 52% routed, within one point | **missed: 50.00%** (cells 707,081 um2; run v1_1 52.09%), listed in `scripts/listed_misses.txt`; see Release 1.2 | make final-checks |
+| utilization | 52% routed, within one point | **missed: 50.00%** (cells 707,150 um2; run v1_1 52.09%), listed in `scripts/listed_misses.txt`; see Release 1.2 | make final-checks |
 | outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | sign-off |
-| static IR drop | at most 3% per rail | 0.65% (7.75 mV) on VDD, 0.56% on VSS, at 42.38 mW | sign-off |
+| static IR drop | at most 3% per rail | 0.64% (7.72 mV) on VDD, 0.56% on VSS, at 42.38 mW | sign-off |
 | keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks |
 | DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | sign-off |
 
@@ -105,8 +104,10 @@ on the placed database in `make ci` cannot measure power and names
 `make gds` runs the flow to the filled GDS, and every stage reruns when the
 content of its inputs changes. `make signoff` runs the project's checks on
 the final chip (`make final-checks`: keep-out on the database and the GDS,
-utilization, clock insertion delay and macro lead, the scan shift and the
-SRAM read path on the final netlist, each also on a bad input), builds the
+utilization, clock insertion delay and macro lead, the SRAM inputs'
+antenna ratios with the macros' own wiring, the scan shift and the SRAM
+read path on the final netlist, each also on a bad input but the antenna
+ratios, which were seen to fail on run v1_3's database), builds the
 hand-off views and then runs the whole sign-off run, 44 minutes on 8
 threads on an otherwise idle machine (the rebuild of run `v1_1`); `make
 signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
@@ -145,7 +146,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
-| 1.2 | not released yet | `v1_2`, `v1_3` | v1_2: SIGNOFF FAIL (`electrical`: one fanout; `slack`: `shift` recovery); v1_3: those checks pass, whole run not made |
+| 1.2 | see Release 1.2 | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
 | 1.1 | `532998d` | `v1_1` | SIGNOFF PASS, release run passed |
 | 1.0 | `8eab26f` | `v1_0` | SIGNOFF FAIL (`electrical`, three nets) |
 
@@ -167,6 +168,12 @@ its checks rest on besides full proofs and extractions:
   verified by the crossings check. The table below names what stands in
   for each.
 - Static IR drop leaves out the pads' own current.
+- The `antenna` check is the router's `check_antennas`, which leaves out
+  the wiring inside the SRAMs that their LEF gives for each input
+  (`ANTENNAMAXAREACAR`, up to 70 of the limit of 200 on the address pins).
+  The final checks stand in for those pins: they add that figure to the
+  router's count and fail on any SRAM input over 90% of the limit
+  ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
 
 | `other` crossing | what stands in for it |
 |---|---|
@@ -178,8 +185,8 @@ its checks rest on besides full proofs and extractions:
 ## Release 1.2
 
 Release 1.2 brings the chip from 76.21 to 42.38 mW on the bench's
-workload, against its goal of at most 55.0 mW. It changes three things
-against release 1.1:
+workload, against its goal of at most 55.0 mW, and it is **signed off**.
+It changes four things against release 1.1:
 
 - The clock tree is sized for its loads: `sg13g2_buf_8` at the root and on
   the trunk every 200 um and `sg13g2_buf_4` leaves, in place of
@@ -191,6 +198,25 @@ against release 1.1:
   CG-11 in the design review.
 - The core width is fixed at its frozen 2,104.80 um, since the synthesised
   area that sized it has changed.
+- Each ECO round splits a driver over the fanout limit, swaps the smallest
+  buffers on the reset trees for `sg13g2_buf_4`, and puts a diode beside
+  each SRAM input whose antenna ratio, with the macro's own wiring, passes
+  80% of the limit.
+
+Run v1_4 is the release's build: a fresh clone of `921cc17` built to the
+routed database, then brought to `e19a3e6`, whose changes lie only in the
+ECO stage and the final checks, so that `make signoff
+SIGNOFF_ARGS=--record` reran the ECO rounds and every stage after them. It
+passed the final checks (utilization listed) and the whole sign-off run,
+SIGNOFF PASS with 29 checks passed: setup +0.096 ns in `func` and `bist`
+and +0.606 ns in `shift`, hold +0.048 ns, no electrical miss, clock-pin
+slew 139.5 ps, 42.38 mW, IR drop 0.64%, DRC and LVS clean. Its figures are
+in `runs/signoff.csv`. On that build, at commit `1ab92cb` (which adds
+only that file), `signoff run signoff/yeppoon_chip.toml --release -j 8
+--out build/signoff/release` took 26 minutes and ended in SIGNOFF PASS: 30
+checks passed, none failed, the record check passed on all 20 figures, and
+the report lists no check as not run. The release commit differs from
+`1ab92cb` only in this README and the run records.
 
 Utilization is **not met**: the outline was frozen for 52% with release
 1.1's cells, and the sized tree and the gates take out about 68,000 um2
@@ -199,34 +225,16 @@ core, and the outline is frozen, or cells that serve no function. The
 floorplan and final checks list it in `scripts/listed_misses.txt`, so
 they pass with the miss printed as a note.
 
-Run v1_2 is the flow of commit `8e9920f`, built with `make gds` in a fresh
-clone; `make signoff SIGNOFF_ARGS=--record` on it passed the final checks
-(utilization listed), and the whole sign-off run took 54 minutes and
-ended in SIGNOFF FAIL: 27 checks passed, the power goal among them
-(42.38 mW), DRC and LVS clean, and two failed:
-
-- `electrical`: `load_slew4176/X`, a buffer from placement repair, drives 13
-  bits of `u_q2`'s `A_BIST_DIN` against the fanout limit of 8, in every
-  mode and corner. No ECO round repaired it.
-- `slack`: recovery in `shift` at the slow corner, -0.766 ns from `scan_en`
-  through the reset bypass to `u_queue1.mem_wdata_reg[42]/RESET_B`, 64
-  endpoints. Two `sg13g2_buf_1` that fanout repair had put into the reset
-  tree took 2.8 ns of the path, and the register's gated clock arrived
-  about 0.7 ns before the free-running ones. The shift-mode ECO round had
-  judged the path met on its estimates.
-
-Each ECO round now splits a driver over the fanout limit behind buffers
-and swaps the smallest buffers on the reset trees for `sg13g2_buf_4`
-(commits `125aebe` and `26b9f06`). Run v1_3 rebuilt the ECO stage and
-everything after it on run v1_2's own routed database, whose earlier
-stages the content stamps kept. On its final database `signoff run
---only slack,electrical,clocks,power` passed all four: setup +0.087 ns in
-`func` and `bist` and +0.470 ns in `shift`, hold +0.051 ns, no electrical
-miss, clock-pin slew 139.5 ps, 42.39 mW; the final checks passed with the
-utilization listed. The whole sign-off run, `runs/signoff.csv` from it and
-the release run were not made on it yet, so release 1.2 is not signed off.
-The records are [runs/v1_2.rst](runs/v1_2.rst) and
-[runs/v1_3.rst](runs/v1_3.rst).
+The earlier builds of the release are recorded too. Run v1_2 (flow of
+`8e9920f`) failed its whole sign-off run on one placement buffer over the
+fanout limit and a recovery miss of -0.766 ns in `shift`, and run v1_3
+reran its ECO stage with the fix of both and passed the slack, electrical,
+clocks and power checks ([runs/v1_2.rst](runs/v1_2.rst),
+[runs/v1_3.rst](runs/v1_3.rst)). A probe of run v1_3's layout with the
+kit's antenna deck, a diode or driver counted only from the layer that
+joins it, then found three SRAM address inputs at 213 to 261 against 200,
+which the router's check and sign-off had passed; the diodes of run v1_4
+come from it ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
 
 ## Release 1.1
 
@@ -277,7 +285,7 @@ or a failing test.
   since the frozen outline held release 1.1's larger tree and enable muxes
   (Release 1.2 above). It is listed, not met.
 - The gated branches spread the ``clk_core`` insertion at the slow corner
-  from 2.46 to 3.13 ns on run v1_2's extraction (0.665 ns; run v1_1 about
+  from 2.49 to 3.15 ns on run v1_4's extraction (0.664 ns; run v1_1 about
   0.49 ns at the tree stage), because each gate hangs on its own tap with
   the tree stage's placement estimate. The registers on port paths stay
   within 0.261 ns, and the clocks check passes.
@@ -289,15 +297,24 @@ or a failing test.
   estimate makes the long trunk wires slower than the extraction does, and
   the registers hang deeper in the trunk than the macro branches
   ([runs/v1_2.rst](runs/v1_2.rst)). The ECO's ladder brings them back
-  within 0.3 to 0.7 ns, `u_q1` at 0.371 ns. The tree stage's aim of
-  0.55 ns is not yet raised for it.
+  within 0.3 to 0.7 ns, `u_q1` at 0.363 ns in run v1_4. The tree stage's
+  aim of 0.55 ns is not yet raised for it.
 - The ECO's first round reroutes nets whose driver or load it moved, and
   the incremental global router, beside every routed net, takes some of
   them round a macro when the channels between facing macros are full.
-  On the final database `scripts/detours.py` counts 23 nets longer than
-  twice their pins' half-perimeter plus 200 um in run v1_2 (run v1_1: 42).
+  On the final database `scripts/detours.py` counts 26 nets longer than
+  twice their pins' half-perimeter plus 200 um in run v1_4 (run v1_2: 23,
+  run v1_1: 42).
   Keeping logic out of those channels at placement removed the detours but
   was not adopted (run `channel_block`, [runs/channel_block.rst](runs/channel_block.rst)).
+- The SRAM inputs' antenna ratios rest on the LEF's single figure for the
+  wiring inside each pin, which came within 0.4 of the kit's deck on the
+  three address inputs that it marked in run v1_3. Standard-cell nets get
+  a diode only when the router counts them over 200: in run v1_4 the deck,
+  with a diode or driver counted only from the layer that joins it, reads
+  one reset tree buffer's input, `core_reset_buf06038/A`, at 200.08 on
+  Metal4, where the router counts 199.49 and sign-off passes. It is left
+  as it is.
 - Two mutants survive, the lost resets of `u_rx1.bit_count_reg` and
   `u_time.pps_event_reg`: no output can differ, for the reasons in
   [runs/closure_clean.rst](runs/closure_clean.rst). The bars allow them
