@@ -146,7 +146,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
-| 1.2 | see Release 1.2 | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
+| 1.2 | `73355be` | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
 | 1.1 | `532998d` | `v1_1` | SIGNOFF PASS, release run passed |
 | 1.0 | `8eab26f` | `v1_0` | SIGNOFF FAIL (`electrical`, three nets) |
 
@@ -184,8 +184,9 @@ its checks rest on besides full proofs and extractions:
 
 ## Release 1.2
 
-Release 1.2 brings the chip from 76.21 to 42.38 mW on the bench's
-workload, against its goal of at most 55.0 mW, and it is **signed off**.
+Release 1.2 is tagged `v1.2` at commit `73355be`. It brings the chip from
+76.21 to 42.38 mW on the bench's workload, against its goal of at most
+55.0 mW, and it is **signed off**.
 It changes four things against release 1.1:
 
 - The clock tree is sized for its loads: `sg13g2_buf_8` at the root and on
