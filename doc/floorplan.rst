@@ -56,6 +56,21 @@ inside the one-point tolerance. When the first synthesis reports its cell
 area, the height stays at 1,550 um and the width is recomputed from that area
 times 1.18.
 
+At RTL freeze the die was fixed at 2,824.80 x 2,275.56 um, around a core
+of 2,104.80 x 1,549.80 um that held release 1.1's cells at 52.04% (run
+record freeze). The die stays. The sized clock tree and the clock gates of
+release 1.2 took about 68,000 um2 of cells out and left that core at
+50.00%, so the core width is again derived from the synthesized area, with
+the growth that run v1_4 measured from synthesis to the routed design
+(1.186), and the core is centred in the frozen die::
+
+   core area  = (596,143 x 1.19 + 923,880) / 0.52   = 3,140,942 um2
+   core width = 3,140,942 / 1,549.80               = 2,026.7 um, taken as 2,027.04 um
+   ring       = (2,824.80 - 2,027.04) / 2           = 398.88 um on the west and east sides
+
+The width is a whole number of 0.48 um sites that leaves the same ring on
+both sides. The south and north rings stay 362.88 um deep.
+
 The ring around the core is 360 um deep on every side:
 
 =======================================  ========
@@ -69,7 +84,8 @@ total                                    360 um
 =======================================  ========
 
 The die is therefore 1,995 + 720 = 2,715 um wide and 1,550 + 720 = 2,270 um
-high, about 6.16 mm2.
+high, about 6.16 mm2. With the frozen die and the narrower core above, the
+core ring's gap on the west and east sides grows from about 40 to 79 um.
 
 Pad rows
 --------
@@ -172,9 +188,9 @@ Keep-out
 --------
 
 The keep-out is the 250 x 250 um square at the north-east core corner,
-at x = 1,854.80 to 2,104.80 um and y = 1,299.80 to 1,549.80 um from the
-core's origin in the final database of run v1_1 (its die
-coordinates are in the integration notes). It is 62,500 um2, 1.9% of the
+at x = 1,777.04 to 2,027.04 um and y = 1,299.80 to 1,549.80 um from the
+core's origin in the floorplan of the 2,027.04 um core (its die
+coordinates are in the integration notes). It is 62,500 um2, 2.0% of the
 core. It is a placement blockage and a routing blockage on every layer,
 power grid included, so no straps, rails or vias enter it. The core power
 ring runs outside the core and passes it on the outside.
@@ -182,7 +198,7 @@ ring runs outside the core and passes it on the outside.
 Power grid
 ----------
 
-The core ring is on TopMetal1 and TopMetal2, in the 40 um between the pads
+The core ring is on TopMetal1 and TopMetal2, in the gap between the pads
 and the core, and it is fed by the four core supply pairs, one on each side.
 Straps cross the core on TopMetal1 (vertical) and TopMetal2 (horizontal).
 The standard-cell rows get Metal1 rails, tied up to TopMetal1 by via stacks.

@@ -86,12 +86,19 @@ remove_buffers
 unset_dont_touch $scan_tails
 
 # Outline
-# The core width was frozen with the RTL. The planned area is still
-# reported, so a change of cell area shows against it.
+# The die was frozen with the RTL. The core keeps its height and takes the
+# width that the synthesized area needs, centred in the die, so that
+# utilization follows the cells while the outline stays.
 set core_area [expr {($cell_area * $area_growth + $macro_area) / $target_utilization}]
 set core_h [snap $core_height $row_height floor]
-set core_w $core_width
-set core_x0 [snap $ring_margin $site_width ceil]
+set die_sites [expr {round($die_width / $site_width)}]
+set core_sites [expr {round($core_area / $core_h / $site_width)}]
+set margin_sites [expr {($die_sites - $core_sites) / 2}]
+set core_w [expr {($die_sites - 2 * $margin_sites) * $site_width}]
+set core_x0 [expr {$margin_sites * $site_width}]
+if {$core_x0 < $ring_margin} {
+  error "a core of $core_w um leaves [format %.2f $core_x0] um for the ring, less than $ring_margin um"
+}
 set core_y0 [snap $ring_margin $row_height ceil]
 set core_x1 [expr {$core_x0 + $core_w}]
 set core_y1 [expr {$core_y0 + $core_h}]

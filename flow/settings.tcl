@@ -43,18 +43,17 @@ set kept_cells {sg13g2_IOPad* RM_IHPSG13_*}
 set kept_instances {scan_port/u_tail}
 
 # Floorplan
-# The routed design must sit at 52%. Placement added 7.6% to the synthesized
-# cell area and the clock tree with setup and hold repair another 12.7% (run
-# record trial_route), 21% in all, so the core is sized for 22% growth.
-# route_growth is the measured growth from placement to the routed design,
-# with which the placed design is held to the routed target. The outline
-# of run record freeze is kept since then: its core width, 4,385 sites, is
-# fixed below, and the height follows from the pad rows.
+# The routed design must sit at 52%. With the sized clock tree and the clock
+# gates, run v1_4 routed 1.186 times the synthesized cell area and 1.103
+# times the placed, so the core is sized for 19% growth and the placed
+# design is held to the routed target with 10%. The die of run record
+# freeze is fixed, the core height follows from the pad rows, and the core
+# width from the cell area. ring_margin is the least ring depth.
 set target_utilization 0.52
-set area_growth 1.22
-set route_growth 1.13
+set area_growth 1.19
+set route_growth 1.10
 set core_height 1550.0
-set core_width 2104.80
+set die_width 2824.80
 set ring_margin 360.0
 set site CoreSite
 set site_width 0.48

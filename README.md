@@ -20,7 +20,10 @@ at the SRAM inputs whose ratio passes the limit once the macros' own
 wiring is counted. Its build, run `v1_4`, passed the whole sign-off run
 (SIGNOFF PASS, 29 checks passed) and the release run; see Release 1.2
 below and [runs/v1_4.rst](runs/v1_4.rst). Utilization stays at 50.00%
-against 52%, a listed miss.
+against 52%, a miss listed at the release. The flow since then sizes the
+core again from the cell area inside the frozen die, to bring it back to
+52%; its first build, run `v1_5`, is not signed off yet (After release 1.2
+below).
 
 **Release 1.1 is signed off.** The routed and filled chip with its seal
 ring from run `v1_1` (RTL of commit `3f09b41`, flow of commit `6d28a8a`)
@@ -55,7 +58,7 @@ Figures of release 1.2 come from run `v1_4`; release 1.1's are in
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
 | SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make final-checks |
 | scan chains | 4, balanced within 5% | 1,480 / 1,479 / 1,479 / 1,479, shift simulation passes on the final netlist | make final-checks |
-| utilization | 52% routed, within one point | **missed: 50.00%** (cells 707,150 um2; run v1_1 52.09%), listed in `scripts/listed_misses.txt`; see Release 1.2 | make final-checks |
+| utilization | 52% routed, within one point | **missed: 50.00%** (cells 707,150 um2; run v1_1 52.09%), listed in `scripts/listed_misses.txt` at the release; see After release 1.2 | make final-checks |
 | outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | sign-off |
 | static IR drop | at most 3% per rail | 0.64% (7.72 mV) on VDD, 0.56% on VSS, at 42.38 mW | sign-off |
 | keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks |
@@ -221,10 +224,9 @@ the report lists no check as not run. The release commit differs from
 
 Utilization is **not met**: the outline was frozen for 52% with release
 1.1's cells, and the sized tree and the gates take out about 68,000 um2
-of them, so the chip sits at 50.00%. Keeping 52% would need a smaller
-core, and the outline is frozen, or cells that serve no function. The
-floorplan and final checks list it in `scripts/listed_misses.txt`, so
-they pass with the miss printed as a note.
+of them, so the chip sits at 50.00%. The release keeps the core of the
+frozen outline, and its floorplan and final checks list the miss in
+`scripts/listed_misses.txt`, so they pass with it printed as a note.
 
 The earlier builds of the release are recorded too. Run v1_2 (flow of
 `8e9920f`) failed its whole sign-off run on one placement buffer over the
@@ -236,6 +238,26 @@ kit's antenna deck, a diode or driver counted only from the layer that
 joins it, then found three SRAM address inputs at 213 to 261 against 200,
 which the router's check and sign-off had passed; the diodes of run v1_4
 come from it ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
+
+## After release 1.2
+
+The outline frozen at RTL freeze is the die, 2,824.80 x 2,275.56 um, which
+the sign-off limits hold as a goal. The core inside it was sized for
+release 1.1's cells, so release 1.2's smaller tree left it at 50.00%. The
+flow now derives the core width from the synthesized cell area again, with
+the growth that run v1_4 measured (1.19 to the routed design, 1.10 from
+placement), and centres the core in the frozen die: 2,027.04 x 1,549.80 um
+at (398.88, 362.88), with 398.88 um of ring on the west and east sides.
+The keep-out moves with the core's north-east corner, to x = 2,175.92 to
+2,425.92 um in die coordinates. The floorplan section of the documents
+derives the figures, and `scripts/listed_misses.txt` is empty again.
+
+Run v1_5 is the first build of it, from an empty `build/`. Its placed
+design passed the floorplan check at an expected routed utilization of
+51.86%, and setup at the slow corner came to -0.001 ns after the tree
+stage and +0.016 ns at global route (run v1_4: -0.280 and -0.776 ns), with
+no congested gcell. Its record is [runs/v1_5.rst](runs/v1_5.rst). It is
+not signed off, and release 1.2 above stays the signed-off chip.
 
 ## Release 1.1
 
@@ -282,9 +304,10 @@ or a failing test.
 
 ## Known weaknesses
 
-- Utilization is 50.00% against the specification's 52% within one point,
-  since the frozen outline held release 1.1's larger tree and enable muxes
-  (Release 1.2 above). It is listed, not met.
+- Release 1.2's utilization is 50.00% against the specification's 52%
+  within one point, since its core was sized for release 1.1's larger tree
+  and enable muxes (Release 1.2 above). It was listed, not met. The core
+  sized from the cell area (After release 1.2) is not yet signed off.
 - The gated branches spread the ``clk_core`` insertion at the slow corner
   from 2.49 to 3.15 ns on run v1_4's extraction (0.664 ns; run v1_1 about
   0.49 ns at the tree stage), because each gate hangs on its own tap with
