@@ -40,7 +40,7 @@ macro_antennas             ECO round    +0.132    n/a       +0.051    0         
 v1_4                       ECO, GDS     +0.096    0.000     +0.048    0         0      707,150     50.00
 v1_4_signoff               sign-off     +0.096    0.000     +0.048    0         0      707,150     50.00
 v1_4_release               release      +0.096    0.000     +0.048    0         0      707,150     50.00
-v1_5                       global rte   +0.016    0.000     -0.094    0         n/a    see rec.    51.86
+v1_5                       ECO stopped  +0.124    0.000     +0.025    0         n/a    see rec.    51.86
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -75,8 +75,9 @@ round with the macro-input diodes on v1_3's final database, outside the
 flow. v1_4 is the build of release 1.2 with those diodes, v1_4_signoff its
 whole sign-off run, which passed (its WNS is func's, shift +0.606 ns), and
 v1_4_release the release run on the same build. v1_5 is the first build
-with the core sized from the cell area inside the frozen die; its
-utilization is the floorplan check's expected routed figure.
+with the core sized from the cell area inside the frozen die. Its row is
+the second ECO round's (func), since the fourth stopped on RSZ-0074, and
+its utilization is the floorplan check's expected routed figure.
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -150,6 +151,7 @@ Records
   and the release run.
 * `Core sized from the cell area in the frozen die <v1_5.rst>`_ (v1_5):
   the core width derived from the synthesized area again, centred in the
-  die, through placement, the tree and global route.
+  die, the stages to the ECO, the macro leads' fall and the fourth ECO
+  round's stop.
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

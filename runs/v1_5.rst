@@ -25,6 +25,10 @@ Floorplan
     channels A S B           141.30   259.22   133.74 um
     keep-out               2175.92 1662.68 2425.92 1912.68
 
+.. image:: v1_5_place.png
+   :width: 480
+   :alt: placed yeppoon_chip of run v1_5 with the 2,027.04 um core
+
 The die is the frozen one to the site. The west macro column and the
 channels keep their heights, and the east region loses 77.76 um of width.
 The floorplan check passed on the placed design:
@@ -44,17 +48,64 @@ stage          setup WNS ns  setup TNS ns  hold ns     run v1_4 (WNS, hold)
 3_place        +0.019        0.000         -0.682      +0.001, -0.661
 4_cts          -0.001        -0.001        +0.070      -0.280, +0.072
 5_1_grt        +0.016        0.000         -0.094      -0.776, +0.050
+5_2_route      -0.162        -2.122        +0.033      -0.523, -0.025
 =============  ============  ============  ==========  =====================
 
-Hold is the fast corner's after the tree. Global route left no congested
+Hold is the fast corner's after the tree, and the slow corner's after
+detailed route, as the route stage reports it. Detailed route left no
+router violation. Global route left no congested
 gcell. Its hold misses at the fast corner, nine endpoints and -0.590 ns in
 all, are the write-data registers of ``u_adapt3`` (``wr_data_reg[0]`` at
 -0.094 ns from ``u_adapt3.dnp_reg[7]``), whose clock arrives at 1.40 ns
 against 1.03 ns at their launching registers. The ECO rounds repair hold
 with a margin of 0.05 ns.
 
+ECO rounds
+----------
+
+=============  ============  =========  ======================  ============
+round          setup WNS ns  hold ns    electrical (extracted)  macro diodes
+=============  ============  =========  ======================  ============
+1              -1.078        +0.018     13 slew, 10 cap, 3 fan  6
+2              +0.124        +0.025     1 fanout                3
+3 (``shift``)  +0.275        +0.045     none                    1
+4              stopped       n/a        n/a                     n/a
+=============  ============  =========  ======================  ============
+
+The first round's extraction missed setup by 1.078 ns from
+``u_packer.pipe_sel[1]`` into the packer's halves (run v1_4: -0.013 ns),
+and its slew misses included repair buffers (``wire2935`` to
+``wire2940``) at up to 3.37 ns against 2.51. The second round repaired
+both.
+
+The fourth round stopped in its second ``repair_design``, after hold
+repair, on a net that no round had touched:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_38087_/Y' and net '_07382_' at grid (478800, 1177200): found route to 1 pins, expected 2
+
+``_07382_`` joins an ``sg13g2_inv_4`` to two gates within 12 um of it. The
+cause is not found yet, so the build has no ECO database, GDS or final
+checks. A copy of the round outside the flow, in which that
+``repair_design`` may stop and the round goes on, ended at setup
++0.127 ns, hold +0.051 ns and no electrical miss on its extraction. It is
+not adopted: a repair step that stops part way is no fix.
+
+Macro leads
+-----------
+
+At the tree stage the leads were 0.50 to 0.64 ns at the slow corner, as
+in run v1_4. On the route stage's extraction those of ``u_q1``, ``u_q2``
+and ``u_q3`` had fallen to 0.22, 0.24 and 0.19 ns (run v1_4: 0.38 ns at
+worst), and the ECO's ladder, whose fastest cell is ``sg13g2_buf_8``,
+brought them only to 0.287, 0.351 and 0.285 ns by the fourth round. Two
+of them lie under the final checks' 0.3 ns, so the tree stage's aim of
+0.55 ns has to rise, or the ladder needs a faster step, before this
+floorplan can pass.
+
 Not run
 -------
 
-Detailed route, the ECO rounds, the GDS, the final checks and the sign-off
-run were still to come when this record was written.
+The fourth ECO round, the GDS, the final checks and the sign-off run. The
+build is not signed off.

@@ -256,8 +256,12 @@ Run v1_5 is the first build of it, from an empty `build/`. Its placed
 design passed the floorplan check at an expected routed utilization of
 51.86%, and setup at the slow corner came to -0.001 ns after the tree
 stage and +0.016 ns at global route (run v1_4: -0.280 and -0.776 ns), with
-no congested gcell. Its record is [runs/v1_5.rst](runs/v1_5.rst). It is
-not signed off, and release 1.2 above stays the signed-off chip.
+no congested gcell. Two things stop it for now: the fourth ECO round ended
+on an error of the repair step (RSZ-0074, a net whose global route reaches
+one of its two loads), and the macro leads of `u_q1` and `u_q3` fell from
+about 0.5 ns at the tree stage to 0.29 ns after the ECO, under the final
+checks' 0.3 ns. Its record is [runs/v1_5.rst](runs/v1_5.rst). It is not
+signed off, and release 1.2 above stays the signed-off chip.
 
 ## Release 1.1
 
