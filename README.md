@@ -99,7 +99,10 @@ A fresh clone at commit `ffab373` with an empty HOME passed `.ci/run` in
 minutes beside a sign-off run, and one at `a2c5cab`, whose flow and checks
 are those of release 1.1, in 9.8 minutes beside a sign-off run. With
 release 1.2's RTL and flow, a fresh clone at `659b246` passed in 6.3
-minutes beside a flow run, and one at `84d51e2` in 6.1 minutes. The power
+minutes beside a flow run, one at `84d51e2` in 6.1 minutes, one at
+`b04ea32` (release 1.2's flow) in 7.1 minutes and one at `57e6298`, with
+the core sized from the cell area, in 7.9 minutes, both beside a flow
+run. The power
 goal of release 1.2 stands in `signoff/power_goal.toml`; the sign-off run
 on the placed database in `make ci` cannot measure power and names
 `signoff/placed_goals.toml` in its place.
