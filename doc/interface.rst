@@ -168,7 +168,9 @@ Registers
 
 The host reaches the registers over SPI in mode 0 with 56-bit transfers
 (the specification, section Host interface). Addresses are register numbers.
-Unused addresses read zero and ignore writes.
+Every register but ``ID`` reads zero after reset. Unused addresses read zero
+and ignore writes. A write to an RO register is ignored unless its row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +195,8 @@ Unused addresses read zero and ignore writes.
    * - 0x03
      - ``IRQ_EN``
      - RW
-     - ``irq`` is high while ``STATUS & IRQ_EN`` is not zero
+     - bits 11:8 and 4:0, one for each ``STATUS`` bit, the others read
+       zero. ``irq`` is high while ``STATUS & IRQ_EN`` is not zero.
    * - 0x04
      - ``PIPE_RESET``
      - RW
@@ -218,7 +221,8 @@ Unused addresses read zero and ignore writes.
    * - 0x09
      - ``MEM_DATA_HI``
      - RW
-     - bits 63:32 of the row (47:32 for ``u_desc``)
+     - bits 63:32 of the row (47:32 for ``u_desc``). A ``u_desc`` read
+       sets bits 31:16 to zero.
    * - 0x0A
      - ``MEM_DATA_LO``
      - RW
@@ -254,7 +258,8 @@ Unused addresses read zero and ignore writes.
    * - 0x12
      - ``PPS_COUNT``
      - RO
-     - rising edges of ``pps`` since reset
+     - rising edges of ``pps`` since reset. A ``pps`` that is already high
+       when reset ends counts as a rising edge.
    * - 0x14 + p
      - ``QUEUE_LEVEL``
      - RO
@@ -314,12 +319,16 @@ free, in which case the testbench must accept either result.
        unread byte, so the two never touch the same word.
    * - A packet starts while its queue has fewer than 24 free words.
      - The whole packet is discarded while the FIFO is still drained, and it
-       is counted in ``OVF_COUNT`` and ``STATUS.OVF``. Nothing already in
-       the queue is overwritten.
+       is counted in ``OVF_COUNT`` and ``STATUS.OVF``. A null packet
+       discarded this way is not counted in ``NULL_COUNT`` or DNP. Nothing
+       already in the queue is overwritten.
    * - A host access through ``MEM_CTRL`` and the scheduler's access to
        ``u_desc`` or ``u_hist`` in the same cycle.
-     - The scheduler goes first and the host access waits. It completes
-       within 1,100 cycles, and ``GO`` reads 1 until then.
+     - The scheduler goes first and the host access waits, and ``GO``
+       reads 1 until the access completes. It completes within 1,100 cycles
+       while frame ticks are at least 10 core cycles apart. Closer ticks,
+       which the integration notes rule out, hold a ``u_desc`` access until
+       they stop.
    * - The host writes a descriptor of the set in use during an allocation.
      - The scheduler reads descriptors only in the first cycles of an
        allocation. The write takes effect from the next allocation whose
@@ -345,9 +354,11 @@ free, in which case the testbench must accept either result.
        scheduler aborts and starts again on the same bank.
    * - The scheduler's last write to a bank ends in the cycle in which a
        tick is selected.
-     - The selection sees the ready flag as it was at the start of that
-       cycle, so the bank counts as not ready and the tick is handled as
-       in the row above.
+     - A ready flag set in the cycle in which a tick is selected counts, so
+       that bank is sent. An allocation that would set it one cycle later is
+       aborted and the block is EMPTY, so a tick at least
+       ``ALLOC_CYCLES`` + 1 cycles after the one that started the allocation
+       finds its bank ready.
    * - A frame tick while a signaling block or its map is being sent.
      - The new block starts at once and the old one is cut short.
    * - A frame tick inside a BB frame.

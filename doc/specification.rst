@@ -98,7 +98,8 @@ A packet is handled as follows:
 A null packet is recognised at its PID bytes and counted when its 188th
 byte arrives. A null packet that is cut short counts as a drop, and a packet
 already dropped is not counted again when something cuts it. The free-space
-check applies to null packets too, which then count as overflows. The stall
+check applies to null packets too, which then count as overflows and not in
+``NULL_COUNT`` or DNP. The stall
 cut happens in the 4,096th cycle in a row without a byte inside a packet. A
 gap between packets is never a stall. ISCR is sampled in the cycle in which
 the sync byte is taken from the FIFO, and a packet that a soft reset cuts is
@@ -378,7 +379,8 @@ every block that the map announced.
 Entries are offered only after the last map byte has gone out. A due entry
 of a pipe that is not held but has nothing queued gives a frame with a DFL
 of zero and a SYNCD of ``0xFFFF``. A ``frame_tick`` that is already high when
-reset ends counts as a tick.
+reset ends counts as a tick. A ``pps`` that is already high when reset ends
+counts as a rising edge.
 
 A tick that arrives inside a BB frame interrupts it: the signaling block and
 map go out, and then the frame continues with its next byte, still for the
@@ -386,9 +388,11 @@ pipe and IF it belongs to and without ``out_frame_start``. Entries of the old
 map that the packer has not started when the tick arrives are dropped and
 raise ``STATUS.MAP_DROP``.
 
-If the scheduler's last map write ends in the cycle in which a tick is
-selected, the bank counts as not ready and the block is EMPTY. ``frame_tick``
-and ``pps`` must stay high, and then low, for at least 2 core cycles.
+A ready flag set in the cycle in which a tick is selected counts, so that
+bank is sent. An allocation that would set it one cycle later is aborted and
+the block is EMPTY, so a tick at least ``ALLOC_CYCLES`` + 1 cycles after the
+one that started the allocation finds its bank ready. ``frame_tick`` and
+``pps`` must stay high, and then low, for at least 2 core cycles.
 
 ``out_ready`` is a stop request from the modulator. It is synchronised, and
 while its synchronised value is low the formatter sends no new BB frame
@@ -434,8 +438,10 @@ is ignored. ``spi_miso`` is zero outside read data.
 Registers
 ~~~~~~~~~
 
-Addresses are register numbers. Unused addresses and undefined bits read
-zero and ignore writes. The data registers of ``MEM_CTRL`` read back as
+Addresses are register numbers. Every register but ``ID`` reads zero after
+reset. Unused addresses and undefined bits read zero and ignore writes. A
+write to an RO register is ignored unless its row says otherwise. The data
+registers of ``MEM_CTRL`` read back as
 written. ``IF_CELLS``, ``IF_LENGTH`` and ``DESC_SET`` are sampled at the start
 of each allocation. Writes to the ``MEM_*`` registers while GO reads 1 are
 ignored. When a STATUS bit is cleared in the cycle of a new event, the event
@@ -447,14 +453,17 @@ address  name            type  content
 0x00     ID              RO    ``0x59543201``
 0x01     CTRL            RW    bit 0 SCHED_EN
 0x02     STATUS          W1C   sticky events, below
-0x03     IRQ_EN          RW    ``irq`` is high while ``STATUS & IRQ_EN`` is not zero
+0x03     IRQ_EN          RW    bits 11:8 and 4:0, one for each ``STATUS`` bit,
+                               the others read zero. ``irq`` is high while
+                               ``STATUS & IRQ_EN`` is not zero
 0x04     PIPE_RESET      RW    bits 3:0, soft reset of each pipe
 0x05     IF_CELLS        RW    bits 23:0, cells in one IF
 0x06     IF_LENGTH       RW    bits 23:0, core cycles in one IF, for pacing
 0x07     DESC_SET        RW    bits 4:0, descriptor set in use
 0x08     MEM_CTRL        RW    bit 31 GO (reads 1 while busy), bit 30 WRITE,
                                bit 28 HIST (0 selects ``u_desc``), bits 7:0 row
-0x09     MEM_DATA_HI     RW    bits 63:32 of the row (47:32 for ``u_desc``)
+0x09     MEM_DATA_HI     RW    bits 63:32 of the row (47:32 for ``u_desc``).
+                               A ``u_desc`` read sets bits 31:16 to zero
 0x0A     MEM_DATA_LO     RW    bits 31:0 of the row
 0x0B     ALLOC_CYCLES    RO    cycles of the last allocation
 0x0C     ALLOC_MAX       RO    longest allocation since reset; a write clears it
@@ -485,7 +494,9 @@ a one.
 ``MEM_CTRL`` gives the host access to ``u_desc`` (read and write) and
 ``u_hist`` (read only, a write is ignored). The host writes the data
 registers, then ``MEM_CTRL`` with GO. The access waits while the scheduler
-uses the memory and completes within 1,100 cycles. A read returns the row in
+uses the memory. It completes within 1,100 cycles while frame ticks are at
+least 10 core cycles apart. Closer ticks, which the integration notes rule
+out, hold a ``u_desc`` access until they stop. A read returns the row in
 the data registers. The scheduler reads descriptors only in the first cycles
 of an allocation, so a host write to the set in use takes effect from the
 next allocation whose read comes after it. Hosts should write a set that is

@@ -780,7 +780,7 @@ the address and data held stable until the next transfer.
 the unit pulses, and ``irq``. It answers ``reg_req`` with ``reg_ack`` and
 ``reg_rdata`` within 4 cycles, and holds ``reg_rdata`` from ``reg_ack`` until
 the next ``reg_req``. ``spi_slave`` loads it into its shift register at the
-falling edge of ``spi_sck`` after bit 24.
+24th rising edge of ``spi_sck``.
 
 mbist_ctrl
 ----------

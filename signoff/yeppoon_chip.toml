@@ -106,7 +106,7 @@ reason = "SPI request held from its toggle until the next transfer and loaded be
 scheme = "other"
 from = ["u_core.u_spi.read_hold"]
 to = ["u_core.u_spi.tx_shift"]
-reason = "read data is captured by the core during the turnaround byte and loaded into the shift register at the falling edge after bit 24, at least 36 core cycles later; the testbench's SPI reads check every bit"
+reason = "read data is captured by the core during the turnaround byte and loaded into the shift register at the 24th rising edge of spi_sck, at least 36 core cycles later; the testbench's SPI reads check every bit"
 
 [[crossing]]
 scheme = "reset"
