@@ -524,9 +524,13 @@ The check allows each macro a lead of 0.3 to 0.7 ns over its partners.
 The lead drifts between the tree stage and the final extraction, by up to
 0.19 ns either way in runs capture_anchor and release_trial, so the tree
 stage aims at 0.55 ns and accepts a macro branch 0.08 ns early but only
-0.02 ns late, and each ECO round by the flow's constraints measures the
+0.02 ns late. In run v1_5 the leads of ``u_q1`` to ``u_q3``, whose
+branches are the longest, fell from 0.50 to 0.64 ns at the tree stage to
+0.19 to 0.24 ns on the route stage's extraction, so the queue macros'
+branches aim at 0.80 ns. Each ECO round by the
+flow's constraints measures the
 leads on the extraction: a macro outside 0.4 to 0.6 ns has the buffer that
-drives its clock pins swapped along a ladder from ``sg13g2_buf_8`` down to
+drives its clock pins swapped along a ladder from ``sg13g2_buf_16`` down to
 the slowest delay cell, whichever brings it nearest 0.5 ns. A faster cell
 raises a lead that came out short, and a slower one lowers a long one. At a lead of
 0.3 ns the read path keeps 2.18 ns, and a data bit

@@ -471,7 +471,14 @@ estimate_parasitics -placement
 # closure_clean and 0.16 ns in capture_anchor, while the other macros
 # gained up to 0.05 ns. The branch therefore aims at 0.55 ns and may come
 # out 0.08 ns early but only 0.02 ns late, which leads 0.53 to 0.63 ns.
-set macro_lead 0.55
+# The queue macros, whose branches run furthest, lost more in run v1_5: u_q1,
+# u_q2 and u_q3 fell from 0.50 to 0.64 ns here to 0.19 to 0.24 ns on the
+# route stage's extraction, below what the ECO's fastest cell can recover.
+# Their branches aim 0.25 ns further ahead, at 0.80 ns, and the ECO's slower
+# cells take back a lead that comes out long.
+proc macro_lead {macro} {
+  expr {[string match *.u_q?.* $macro] ? 0.80 : 0.55}
+}
 set macro_late_tolerance 0.02
 foreach macro $macro_names {
   set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
@@ -484,7 +491,8 @@ foreach macro $macro_names {
   set macro_partners($macro) $partners
   set partner_mean [mean [arrivals $partners clk_core slow]]
   set short_name [string map {u_core. "" .u_macro ""} $macro]
-  hang_on_tap $short_name [list $macro/A_CLK $macro/A_BIST_CLK] [expr {$partner_mean - $macro_lead}] $macro_late_tolerance
+  hang_on_tap $short_name [list $macro/A_CLK $macro/A_BIST_CLK] [expr {$partner_mean - [macro_lead $macro]}] \
+    $macro_late_tolerance
 }
 
 # In shift and bist the muxes pass clk_core, and their domains must then
@@ -545,7 +553,7 @@ foreach gate $gates {
   incr trims [delay_branch [gate_branch_name $gate] [list $gate/CLK] [gated_leaves $gate] $free_mean]
 }
 foreach macro $macro_names {
-  set target [expr {[mean [arrivals $macro_partners($macro) clk_core slow]] - $macro_lead}]
+  set target [expr {[mean [arrivals $macro_partners($macro) clk_core slow]] - [macro_lead $macro]}]
   incr trims [delay_branch [string map {u_core. "" .u_macro ""} $macro] [list $macro/A_CLK $macro/A_BIST_CLK] \
     [list $macro/A_CLK] $target]
 }

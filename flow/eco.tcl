@@ -296,7 +296,7 @@ proc finish_round {handle} {
 # of a ladder of buffers and delay cells that brings the lead nearest to
 # 0.5 ns; the legaliser and the router then take it like any resized cell.
 set lead_ladder {
-  sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+  sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 }
 proc eco_arrival {pin} {
@@ -441,12 +441,31 @@ global_route -start_incremental
 # driver: in run release_trial each round ended with one driver over the
 # fanout limit of 8 (14, 16 and 9 loads), so repair_design runs again after
 # it.
+#
+# repair_design buffers a net along its global route. In the fourth round
+# of run v1_5 it stopped after hold repair on a net whose route reached one
+# of its two loads (RSZ-0074). On that error the global routes are brought
+# up to date and the repair runs once more, and a second stop ends the round.
+set route_refreshes {}
+proc repair_design_routed {} {
+  if {![catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message] && ![string match "*tree from global routes*" $message]} {
+    error $message
+  }
+  puts "ECO: global routes refreshed after: $message"
+  lappend ::route_refreshes $message
+  global_route -end_incremental
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+}
 proc repair_electrical {} {
   if {$::eco_mode eq "shift"} {
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design_routed
   } else {
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design_routed
     set_case_analysis 0 [get_ports test_mode]
   }
 }
@@ -709,6 +728,10 @@ global_connect
 fail_on_floating_supply
 
 puts $handle "diodes added at macro inputs: $diodes"
+puts $handle "global routes refreshed in repair_design: [llength $route_refreshes]"
+foreach message $route_refreshes {
+  puts $handle "  $message"
+}
 puts $handle "after: [llength $antenna_left] macro inputs over 90% of the antenna limit with the macro's own metal"
 foreach miss $antenna_left {
   puts $handle "  $miss"
