@@ -283,16 +283,16 @@ otherwise.
 
 A write to any of the four counters of a pipe clears all four.
 
-==========  ============  ================================================
+==========  ============  ==========================================================
 ``STATUS``  name          set when
-==========  ============  ================================================
+==========  ============  ==========================================================
 bit 0       SHARE_ERR     the pipes' shares exceed ``IF_CELLS``
-bit 1       EMPTY         a tick found the next frame-map bank not ready
+bit 1       EMPTY         a tick found the next bank not ready or ``SCHED_EN`` clear
 bit 2       DESC_ERR      an allocation found an invalid descriptor
-bit 3       MAP_DROP      a tick dropped map entries that had not started
+bit 3       MAP_DROP      a tick dropped map entries not yet at the pins
 bit 4       PPS           a rising edge of ``pps``
 bits 11:8   OVF           pipe 0 to 3 discarded a packet for a full queue
-==========  ============  ================================================
+==========  ============  ==========================================================
 
 Every other bit reads zero. A bit is set by its event and cleared by writing
 a one to it.
@@ -348,8 +348,8 @@ free, in which case the testbench must accept either result.
    * - A frame tick while the scheduler is writing the bank that is not
        being sent.
      - The scheduler only ever writes the bank that is not being sent, and a
-       tick swaps banks only when the next bank's ready flag is set. If it is
-       not set, the tick does not swap. The formatter sends a signaling block
+       tick swaps banks only when the next bank's ready flag and ``SCHED_EN``
+       are set. Otherwise the tick does not swap. The formatter sends a signaling block
        with ``EMPTY`` and no map entries, ``STATUS.EMPTY`` is set, and the
        scheduler aborts and starts again on the same bank.
    * - The scheduler's last write to a bank ends in the cycle in which a
@@ -364,8 +364,11 @@ free, in which case the testbench must accept either result.
    * - A frame tick inside a BB frame.
      - The signaling block and map go out first. The frame then continues
        with its next byte, for the pipe and IF it belongs to and without
-       ``out_frame_start``. Entries of the old map that the packer has not
-       started are dropped and set ``STATUS.MAP_DROP``.
+       ``out_frame_start``. The first frame that starts after the map is the
+       new map's first entry. Entries of the old map whose first byte has not
+       reached the pins are dropped and set ``STATUS.MAP_DROP``, a frame
+       that the packer had begun among them. Its queue bytes stay queued
+       for the pipe's next frame.
    * - ``out_ready`` is low while signaling or map bytes are due.
      - They are sent in every slot regardless. ``out_ready`` holds back
        only BB frame bytes.

@@ -349,7 +349,8 @@ byte     field
 The scheduler writes the staged set. The code rate fields carry the
 descriptor's CODE_RATE as written, also for an invalid pipe. Ticks start
 allocations only while ``SCHED_EN`` is set, and a tick with ``SCHED_EN``
-clear finds no ready bank and sends an EMPTY block. In the cycle that
+clear sends an EMPTY block, also when an allocation had made its bank ready
+before ``SCHED_EN`` fell. In the cycle that
 selects it after a tick, the formatter copies the staged set into a separate send set, so a
 following allocation can load the next staged set while the current one is
 still being sent. A tick that finds the next bank not ready sends a block
@@ -384,9 +385,14 @@ counts as a rising edge.
 
 A tick that arrives inside a BB frame interrupts it: the signaling block and
 map go out, and then the frame continues with its next byte, still for the
-pipe and IF it belongs to and without ``out_frame_start``. Entries of the old
-map that the packer has not started when the tick arrives are dropped and
-raise ``STATUS.MAP_DROP``.
+pipe and IF it belongs to and without ``out_frame_start``. Only that frame
+may follow the map without ``out_frame_start``, and the first frame that
+starts after the map is the new map's first entry. Entries of the old map
+whose first byte has not reached the output pins when the tick arrives are
+dropped and raise ``STATUS.MAP_DROP``. This includes a frame that the packer
+had begun: its words are taken out of the formatter FIFO, and its queue
+bytes stay in the queue for the pipe's next frame, since the packer pops
+them only once the frame's first byte goes out.
 
 A ready flag set in the cycle in which a tick is selected counts, so that
 bank is sent. An allocation that would set it one cycle later is aborted and

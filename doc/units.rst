@@ -444,8 +444,8 @@ pipe_queue
      - the packer consumed ``pop_bytes`` bytes in this cycle
    * - pop_bytes
      - in
-     - 3
-     - 1 to 4
+     - 5
+     - 1 to 4, or up to 26 when a frame's first byte leaves
    * - unit_offset
      - out
      - 8
@@ -494,6 +494,14 @@ bb_packer
      - out
      - 1
      - pulse: the packer starts this entry's frame
+   * - frame_started
+     - in
+     - 1
+     - pulse: the frame's first byte leaves; its held pops go to the queue
+   * - frame_abort
+     - in
+     - 1
+     - pulse: a tick drops the frame before its first byte left
    * - queue_level
      - in
      - 4x13
@@ -512,7 +520,7 @@ bb_packer
      - each, to each ``pipe_queue``
    * - pop_bytes
      - out
-     - 3
+     - 5
      - shared
    * - fetch_valid
      - in
@@ -597,7 +605,8 @@ scheduler
    * - desc_set
      - in
      - 5
-     -
+     - ``if_cells``, ``if_length`` and ``desc_set`` are registered at the
+       start of each allocation
    * - tick
      - in
      - 1
@@ -714,6 +723,10 @@ out_formatter
      - in
      - 1
      - synchronised ``out_ready`` level
+   * - sched_en
+     - in
+     - 1
+     - ``CTRL.SCHED_EN``; a tick with it clear sends an EMPTY block
    * - tick
      - out
      - 1
@@ -737,6 +750,10 @@ out_formatter
    * - entry_*
      - out/in
      -
+     - to ``bb_packer``
+   * - frame_started, frame_abort
+     - out
+     - 1
      - to ``bb_packer``
    * - word_*
      - in/out

@@ -4,6 +4,8 @@
 // in a short setup pass while the first queue words are fetched. The frame
 // then leaves as 32-bit scrambled words, one in every cycle that the
 // formatter FIFO has room, with data realigned from a buffer of 32-bit halves.
+// The queue bytes of a frame are popped only once its first byte is at the
+// pins, so a frame that a tick drops before that leaves them in the queue.
 module bb_packer
   import yeppoon_pkg::*;
 (
@@ -16,6 +18,8 @@ module bb_packer
   input  logic [2:0]                 entry_rate,
   input  logic                       entry_due,
   output logic                       entry_take,
+  input  logic                       frame_started,
+  input  logic                       frame_abort,
 
   input  logic [NUM_PIPES-1:0][12:0] queue_level,
   input  logic [NUM_PIPES-1:0][7:0]  queue_unit_offset,
@@ -23,7 +27,7 @@ module bb_packer
   output logic [NUM_PIPES-1:0]       frame_begin,
   output logic [NUM_PIPES-1:0]       fetch,
   output logic [NUM_PIPES-1:0]       pop,
-  output logic [2:0]                 pop_bytes,
+  output logic [4:0]                 pop_bytes,
   input  logic [NUM_PIPES-1:0]       fetch_valid,
   input  logic [NUM_PIPES-1:0][63:0] fetch_data,
   output logic [NUM_PIPES-1:0]       in_frame,
@@ -154,7 +158,11 @@ module bb_packer
       frame_begin <= '0;
     end else begin
       frame_begin <= '0;
-      if (entry_take) begin
+      if (frame_abort) begin
+        busy <= 1'b0;
+        frame_open <= 1'b0;
+        in_frame <= '0;
+      end else if (entry_take) begin
         busy <= 1'b1;
         setup_left <= SETUP_CYCLES;
         all_loaded <= 1'b0;
@@ -391,7 +399,9 @@ module bb_packer
         data_left <= dfl;
         prbs <= PRBS_INIT;
       end
-      if (load) begin
+      if (frame_abort) begin
+        word_valid <= 1'b0;
+      end else if (load) begin
         word_index <= word_index + 9'd1;
         data_left <= data_left - {8'b0, data_count};
         prbs <= prbs_advance(prbs);
@@ -408,13 +418,37 @@ module bb_packer
     end
   end
 
-  // Queue pops go with the word that carries the bytes
-  always_comb begin
-    pop = '0;
-    pop[word_pipe] = accept && word_pop != 3'd0;
+  // Queue pops go with the word that carries the bytes once the frame is at
+  // the pins. Until then the bytes are counted, and popped together in the
+  // cycle in which the first byte leaves. The formatter's FIFO holds at most
+  // 22 data bytes of a frame that has not started, two header words and six
+  // more, so five bits cover them with the word accepted in that cycle.
+  logic       frame_live;
+  logic [4:0] held_bytes;
+  logic [4:0] accept_bytes;
+
+  assign accept_bytes = accept ? {2'b00, word_pop} : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_live <= 1'b0;
+      held_bytes <= '0;
+    end else if (entry_take) begin
+      frame_live <= 1'b0;
+      held_bytes <= '0;
+    end else if (frame_started) begin
+      frame_live <= 1'b1;
+      held_bytes <= '0;
+    end else if (!frame_live) begin
+      held_bytes <= held_bytes + accept_bytes;
+    end
   end
 
-  assign pop_bytes = word_pop;
+  always_comb begin
+    pop = '0;
+    pop_bytes = frame_started ? held_bytes + accept_bytes : accept_bytes;
+    pop[word_pipe] = (frame_live || frame_started) && pop_bytes != 5'd0;
+  end
 
   // Throughput events
   always_ff @(posedge clk or negedge rst_n) begin

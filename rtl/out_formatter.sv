@@ -1,9 +1,10 @@
 // Output formatter. A frame tick swaps to the frame-map bank that the
-// scheduler has finished, or sends an EMPTY block when it has not, and then
-// sends the signaling block and the map entries in every byte slot. After the
-// map the entries are read again and offered to the packer in order, and the
-// packer's words leave through an 8-word FIFO one byte per slot while
-// out_ready allows, paused by the signaling and map of a later tick.
+// scheduler has finished, or sends an EMPTY block when it has not or
+// SCHED_EN is clear, and then sends the signaling block and the map entries in
+// every byte slot. After the map the entries are read again and offered to the
+// packer in order, and the packer's words leave through an 8-word FIFO one
+// byte per slot while out_ready allows, paused by the signaling and map of a
+// later tick. A tick drops the packer's frame if its first byte is not out yet.
 module out_formatter
   import yeppoon_pkg::*;
 (
@@ -13,6 +14,7 @@ module out_formatter
 
   input  logic                       tick_sync,
   input  logic                       ready_sync,
+  input  logic                       sched_en,
   output logic                       tick,
   output logic                       target_bank,
 
@@ -46,6 +48,8 @@ module out_formatter
   output logic [2:0]                 entry_rate,
   output logic                       entry_due,
   input  logic                       entry_take,
+  output logic                       frame_started,
+  output logic                       frame_abort,
 
   input  logic                       word_valid,
   input  logic [31:0]                word_data,
@@ -115,7 +119,7 @@ module out_formatter
   assign alloc_begin = sched_busy & ~busy_last;
 
   assign target_bank = ~send_bank;
-  assign swap = select & (bank_ready[target_bank] | (bank_done & map_bank == target_bank));
+  assign swap = select & sched_en & (bank_ready[target_bank] | (bank_done & map_bank == target_bank));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,20 +303,21 @@ module out_formatter
     end
   end
 
-  // Entries not yet started, and the drop at a tick
+  // Entries not yet taken by the packer, and the drop at a tick
   logic [9:0] pending;
-  logic       dropped;
-
-  assign dropped = pending != 10'd0 && !(pending == 10'd1 && entry_take);
+  logic       entries_left;
+  logic       frame_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+      entries_left <= 1'b0;
       empty_event <= 1'b0;
       map_drop_event <= 1'b0;
     end else begin
+      entries_left <= select && pending != 10'd0;
       empty_event <= select & ~swap;
-      map_drop_event <= select & dropped;
+      map_drop_event <= tick & (entries_left | frame_waiting);
       if (select) begin
         pending <= map_count;
       end else if (entry_take) begin
@@ -469,13 +474,37 @@ module out_formatter
   logic [1:0]  bb_index;
   logic        bb_word_end;
 
-  assign word_ready = ~fifo_count[3];
+  assign word_ready = ~fifo_count[3] & ~frame_abort;
   assign fifo_push = word_valid & word_ready;
   assign bb_word = fifo_mem[fifo_read];
   assign {bb_first, bb_last, bb_bytes, bb_pipe, bb_data} = bb_word;
   assign bb_word_end = bb_last ? {1'b0, bb_index} == bb_bytes - 3'd1 : bb_index == 2'd3;
   assign send_bb = ~seq_active & fifo_count != 4'd0 & ready_sync;
   assign fifo_pop = slot & send_bb & bb_word_end;
+
+  // Packer frame not yet at the pins. The frame taken last is waiting until
+  // its first byte leaves. A tick drops it, since the modulator would take it
+  // for an entry of the new map: its words leave the FIFO again and the
+  // packer releases its queue bytes. The tick cycle sends no byte, so only
+  // the push has to be held off.
+  logic [3:0] waiting_words;
+
+  assign frame_started = slot & send_bb & bb_first & bb_index == 2'd0;
+  assign frame_abort = tick & frame_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_waiting <= 1'b0;
+      waiting_words <= '0;
+    end else if (entry_take) begin
+      frame_waiting <= 1'b1;
+      waiting_words <= '0;
+    end else if (frame_started || frame_abort) begin
+      frame_waiting <= 1'b0;
+    end else if (fifo_push && frame_waiting) begin
+      waiting_words <= waiting_words + 4'd1;
+    end
+  end
 
   // One clock gate per entry, open in the cycle that pushes into it
   for (genvar i = 0; i < FIFO_WORDS; i++) begin : g_fifo
@@ -507,7 +536,9 @@ module out_formatter
       fifo_count <= '0;
       bb_index <= '0;
     end else begin
-      if (fifo_push) begin
+      if (frame_abort) begin
+        fifo_write <= fifo_write - waiting_words[2:0];
+      end else if (fifo_push) begin
         fifo_write <= fifo_write + 3'd1;
       end
       if (fifo_pop) begin
@@ -516,7 +547,11 @@ module out_formatter
       end else if (slot && send_bb) begin
         bb_index <= bb_index + 2'd1;
       end
-      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+      if (frame_abort) begin
+        fifo_count <= fifo_count - waiting_words;
+      end else begin
+        fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+      end
     end
   end
 

@@ -25,7 +25,7 @@ module pipe_queue
   output logic        fetch_valid,
   output logic [63:0] fetch_data,
   input  logic        pop,
-  input  logic [2:0]  pop_bytes,
+  input  logic [4:0]  pop_bytes,
   output logic [7:0]  unit_offset,
   output logic        mem_req,
   output logic        mem_we,
@@ -109,7 +109,7 @@ module pipe_queue
   end
 
   // Read pointer
-  assign offset_sum = {1'b0, unit_offset_reg} + {6'd0, pop_bytes};
+  assign offset_sum = {1'b0, unit_offset_reg} + {4'd0, pop_bytes};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +119,7 @@ module pipe_queue
       rd_ptr_reg <= '0;
       unit_offset_reg <= '0;
     end else if (pop) begin
-      rd_ptr_reg <= rd_ptr_reg + {10'd0, pop_bytes};
+      rd_ptr_reg <= rd_ptr_reg + {8'd0, pop_bytes};
       if (offset_sum >= 9'(UNIT_BYTES)) begin
         unit_offset_reg <= 8'(offset_sum - 9'(UNIT_BYTES));
       end else begin
@@ -147,7 +147,7 @@ module pipe_queue
     if (clear) begin
       rd_next = '0;
     end else if (pop) begin
-      rd_next = rd_ptr_reg + {10'd0, pop_bytes};
+      rd_next = rd_ptr_reg + {8'd0, pop_bytes};
     end
   end
 

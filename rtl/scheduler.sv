@@ -334,14 +334,21 @@ module scheduler
   assign room_value = room_diff[24] ? 24'd0 : room_diff[23:0];
   assign floor_value = floor_diff[24] ? 24'd0 : floor_diff[23:0];
 
+  // Allocation inputs. They are held from the start, so a host write during
+  // an allocation takes effect at the next one. The first descriptor read is
+  // issued in the start cycle and takes DESC_SET directly.
+  logic [4:0]  alloc_desc_set;
+  logic [23:0] alloc_if_cells;
+  logic [23:0] alloc_if_length;
+
   // Share check
   // When the shares fit, the slack is below 2^24, so its low 24 bits are exact.
   logic [25:0] share_sum;
   logic        share_over;
   logic [23:0] share_slack;
 
-  assign share_over = share_sum > {2'b00, if_cells};
-  assign share_slack = if_cells - share_sum[23:0];
+  assign share_over = share_sum > {2'b00, alloc_if_cells};
+  assign share_slack = alloc_if_cells - share_sum[23:0];
 
   // Leftover pass and settling
   // Both begin with granted += share - budget for every pipe. The leftover
@@ -401,6 +408,18 @@ module scheduler
     .test_enable(scan_en),
     .clk_out(datapath_clk)
   );
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_desc_set <= '0;
+      alloc_if_cells <= '0;
+      alloc_if_length <= '0;
+    end else if (start) begin
+      alloc_desc_set <= desc_set;
+      alloc_if_cells <= if_cells;
+      alloc_if_length <= if_length;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -682,7 +701,7 @@ module scheduler
       .rst_n(rst_n),
       .load(divide_load),
       .run(divide_run),
-      .dividend(if_length),
+      .dividend(alloc_if_length),
       .divisor(blocks[p]),
       .quotient(interval[p])
     );
@@ -846,7 +865,7 @@ module scheduler
       desc_req <= sched_desc_next || host_desc_issue;
       desc_we <= host_desc_issue && host_access_we;
       if (sched_desc_next) begin
-        desc_addr <= {desc_set, sched_desc_row};
+        desc_addr <= {start ? desc_set : alloc_desc_set, sched_desc_row};
       end else if (host_desc_issue) begin
         desc_addr <= host_access_row;
       end

@@ -133,7 +133,7 @@ module yeppoon_core (
   logic [3:0]       fetch_valid;
   logic [3:0][63:0] fetch_data;
   logic [3:0]       pop;
-  logic [2:0]       pop_bytes;
+  logic [4:0]       pop_bytes;
   logic [3:0]       in_frame;
   logic [3:0]       queue_req;
   logic [3:0]       queue_we;
@@ -496,6 +496,8 @@ module yeppoon_core (
   logic [2:0]  entry_rate;
   logic        entry_due;
   logic        entry_take;
+  logic        frame_started;
+  logic        frame_abort;
   logic        word_valid;
   logic [31:0] word_data;
   logic        word_first;
@@ -515,6 +517,8 @@ module yeppoon_core (
     .entry_rate(entry_rate),
     .entry_due(entry_due),
     .entry_take(entry_take),
+    .frame_started(frame_started),
+    .frame_abort(frame_abort),
     .queue_level(queue_level),
     .queue_unit_offset(unit_offset),
     .pipe_hold(pipe_hold),
@@ -688,6 +692,7 @@ module yeppoon_core (
     .scan_en(scan_en),
     .tick_sync(tick_sync),
     .ready_sync(ready_sync),
+    .sched_en(sched_en),
     .tick(tick),
     .target_bank(target_bank),
     .map_we(map_we),
@@ -718,6 +723,8 @@ module yeppoon_core (
     .entry_rate(entry_rate),
     .entry_due(entry_due),
     .entry_take(entry_take),
+    .frame_started(frame_started),
+    .frame_abort(frame_abort),
     .word_valid(word_valid),
     .word_data(word_data),
     .word_first(word_first),
