@@ -420,14 +420,15 @@ module bb_packer
 
   // Queue pops go with the word that carries the bytes once the frame is at
   // the pins. Until then the bytes are counted, and popped together in the
-  // cycle in which the first byte leaves. The formatter's FIFO holds at most
+  // cycle after the first byte leaves. The formatter's FIFO holds at most
   // 22 data bytes of a frame that has not started, two header words and six
-  // more, so five bits cover them with the word accepted in that cycle.
+  // more, so five bits cover them with the word accepted in that cycle. The
+  // sum is formed ahead of accept, which comes late in the cycle.
   logic       frame_live;
   logic [4:0] held_bytes;
-  logic [4:0] accept_bytes;
+  logic [4:0] held_next;
 
-  assign accept_bytes = accept ? {2'b00, word_pop} : 5'd0;
+  assign held_next = held_bytes + {2'b00, word_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -439,14 +440,18 @@ module bb_packer
     end else if (frame_started) begin
       frame_live <= 1'b1;
       held_bytes <= '0;
-    end else if (!frame_live) begin
-      held_bytes <= held_bytes + accept_bytes;
+    end else if (!frame_live && accept) begin
+      held_bytes <= held_next;
     end
   end
 
   always_comb begin
     pop = '0;
-    pop_bytes = frame_started ? held_bytes + accept_bytes : accept_bytes;
+    if (frame_started) begin
+      pop_bytes = accept ? held_next : held_bytes;
+    end else begin
+      pop_bytes = accept ? {2'b00, word_pop} : 5'd0;
+    end
     pop[word_pipe] = (frame_live || frame_started) && pop_bytes != 5'd0;
   end
 

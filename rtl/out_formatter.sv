@@ -486,23 +486,31 @@ module out_formatter
   // its first byte leaves. A tick drops it, since the modulator would take it
   // for an entry of the new map: its words leave the FIFO again and the
   // packer releases its queue bytes. The tick cycle sends no byte, so only
-  // the push has to be held off.
+  // the push has to be held off. Both pulses to the packer come from flops,
+  // because they reach the queue levels through the pops. The abort is
+  // decided in the select cycle for the tick cycle that follows it.
   logic [3:0] waiting_words;
+  logic       first_out;
 
-  assign frame_started = slot & send_bb & bb_first & bb_index == 2'd0;
-  assign frame_abort = tick & frame_waiting;
+  assign first_out = slot & send_bb & bb_first & bb_index == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_waiting <= 1'b0;
       waiting_words <= '0;
-    end else if (entry_take) begin
-      frame_waiting <= 1'b1;
-      waiting_words <= '0;
-    end else if (frame_started || frame_abort) begin
-      frame_waiting <= 1'b0;
-    end else if (fifo_push && frame_waiting) begin
-      waiting_words <= waiting_words + 4'd1;
+      frame_started <= 1'b0;
+      frame_abort <= 1'b0;
+    end else begin
+      frame_started <= first_out;
+      frame_abort <= select & (entry_take | (frame_waiting & ~first_out));
+      if (entry_take) begin
+        frame_waiting <= 1'b1;
+        waiting_words <= '0;
+      end else if (first_out || frame_abort) begin
+        frame_waiting <= 1'b0;
+      end else if (fifo_push && frame_waiting) begin
+        waiting_words <= waiting_words + 4'd1;
+      end
     end
   end
 
