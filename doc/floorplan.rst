@@ -64,9 +64,9 @@ release 1.2 took about 68,000 um2 of cells out and left that core at
 the growth that run v1_4 measured from synthesis to the routed design
 (1.186), and the core is centred in the frozen die::
 
-   core area  = (604,101 x 1.19 + 923,880) / 0.52   = 3,159,154 um2
-   core width = 3,159,154 / 1,549.80               = 2,038.4 um, taken as 2,038.56 um
-   ring       = (2,824.80 - 2,038.56) / 2           = 393.12 um on the west and east sides
+   core area  = (603,147 x 1.19 + 923,880) / 0.52   = 3,156,970 um2
+   core width = 3,156,970 / 1,549.80               = 2,037.0 um, taken as 2,037.60 um
+   ring       = (2,824.80 - 2,037.60) / 2           = 393.60 um on the west and east sides
 
 The width is a whole number of 0.48 um sites that leaves the same ring on
 both sides. The south and north rings stay 362.88 um deep.
@@ -85,7 +85,7 @@ total                                    360 um
 
 The die is therefore 1,995 + 720 = 2,715 um wide and 1,550 + 720 = 2,270 um
 high, about 6.16 mm2. With the frozen die and the narrower core above, the
-core ring's gap on the west and east sides grows from about 40 to 73 um.
+core ring's gap on the west and east sides grows from about 40 to 74 um.
 
 Pad rows
 --------
@@ -188,8 +188,8 @@ Keep-out
 --------
 
 The keep-out is the 250 x 250 um square at the north-east core corner,
-at x = 1,788.56 to 2,038.56 um and y = 1,299.80 to 1,549.80 um from the
-core's origin in the floorplan of the 2,038.56 um core (its die
+at x = 1,787.60 to 2,037.60 um and y = 1,299.80 to 1,549.80 um from the
+core's origin in the floorplan of the 2,037.60 um core (its die
 coordinates are in the integration notes). It is 62,500 um2, 2.0% of the
 core. It is a placement blockage and a routing blockage on every layer,
 power grid included, so no straps, rails or vias enter it. The core power

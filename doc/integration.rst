@@ -99,7 +99,7 @@ Keep-out
 
 The fuse bank and process monitor take the 250 x 250 um square at the
 north-east corner of the core. In die coordinates of the floorplan with
-the 2,038.56 um core it spans x = 2,181.68 to 2,431.68 um and y = 1,662.68
+the 2,037.60 um core it spans x = 2,181.20 to 2,431.20 um and y = 1,662.68
 to 1,912.68 um, and its north and east edges are the core's. In releases
 1.0 to 1.2, whose core was 2,104.80 um wide, it spanned x = 2,214.80 to
 2,464.80 um. It is a
