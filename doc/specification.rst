@@ -115,7 +115,9 @@ Packet queue
 Each pipe has a 512 x 64 single-port SRAM (4,096 bytes, 21 whole units). The
 write pointer and the committed write pointer count words. The read pointer
 counts bytes, because BB data fields take whole bytes. The queue level is the
-number of committed bytes not yet read (0 to 4,096). The free space is the
+number of committed bytes not yet read (0 to 4,096). A BB frame's bytes count
+as read once its first byte has left the formatter, and after that as the
+packer moves them into the formatter FIFO. The free space is the
 number of words that are neither committed nor partly unread,
 ``512 - (write word pointer - read byte pointer / 8)``.
 
