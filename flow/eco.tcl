@@ -442,22 +442,32 @@ global_route -start_incremental
 # fanout limit of 8 (14, 16 and 9 loads), so repair_design runs again after
 # it.
 #
-# repair_design buffers a net along its global route. In the fourth round
-# of run v1_5 it stopped after hold repair on a net whose route reached one
-# of its two loads (RSZ-0074). On that error the global routes are brought
-# up to date and the repair runs once more, and a second stop ends the round.
-set route_refreshes {}
+# repair_design buffers a net along its global route when the parasitics
+# come from routing. In the fourth round of runs v1_5 and v1_6 it stopped
+# after timing repair on a net whose route reached only one of its two
+# loads (RSZ-0074). Bringing the global routes up to date left the same
+# net, and keeping each such net out of the repair met a hundred more, so
+# the routes of the nets that timing repair rebuilt are not to be trusted.
+# On that error the repair runs again on placement estimates, which buffer
+# along Steiner trees. The round's extraction and sign-off then judge the
+# result, and the round summary records the fallback.
+set repair_fallbacks {}
 proc repair_design_routed {} {
-  if {![catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+  utl::redirectStringBegin
+  set failed [catch {repair_design -slew_margin 20 -cap_margin 20} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {!$failed} {
     return
   }
-  if {![string match *RSZ-0074* $message] && ![string match "*tree from global routes*" $message]} {
-    error $message
+  if {$message ne "RSZ-0074"} {
+    error "ECO: repair_design stopped: $message"
   }
-  puts "ECO: global routes refreshed after: $message"
-  lappend ::route_refreshes $message
-  global_route -end_incremental
-  global_route -start_incremental
+  set line $message
+  regexp {\[ERROR RSZ-0074\][^\n]*} $text line
+  puts "ECO: repair_design runs again on placement estimates after: $line"
+  lappend ::repair_fallbacks $line
+  estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
 }
 proc repair_electrical {} {
@@ -728,9 +738,9 @@ global_connect
 fail_on_floating_supply
 
 puts $handle "diodes added at macro inputs: $diodes"
-puts $handle "global routes refreshed in repair_design: [llength $route_refreshes]"
-foreach message $route_refreshes {
-  puts $handle "  $message"
+puts $handle "repair_design runs on placement estimates after RSZ-0074: [llength $repair_fallbacks]"
+foreach line $repair_fallbacks {
+  puts $handle "  $line"
 }
 puts $handle "after: [llength $antenna_left] macro inputs over 90% of the antenna limit with the macro's own metal"
 foreach miss $antenna_left {
