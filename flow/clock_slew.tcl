@@ -1,4 +1,4 @@
-# Worst clock-pin slew per clock on the ECO's result and its extraction, at
+# Worst clock-pin slew per clock on the final database and its extraction, at
 # the corner that CLOCK_SLEW_CORNER names (typ or slow)
 source flow/settings.tcl
 source flow/procs.tcl
@@ -15,15 +15,15 @@ if {$corner_name eq "typ"} {
   foreach master $macro_masters {
     lappend libs $sram_dir/lib/${master}_typ_1p20V_25C.lib
   }
-  set spef $out/5_3_eco.spef
+  set spef $out/6_final.spef
 } else {
   set libs [concat $cell_libs $pad_libs $macro_libs]
-  set spef $out/5_3_eco_slow.spef
+  set spef $out/6_final_slow.spef
 }
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $out/5_3_eco.odb
+read_db $out/6_final.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]

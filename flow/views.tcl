@@ -9,9 +9,9 @@ set corner_name $::env(VIEW_CORNER)
 
 # Liberty and extraction of the corner
 set corner_files {
-  slow {stdcell_slow_1p08V_125C io_slow_1p08V_3p0V_125C slow_1p08V_125C 5_3_eco_slow}
-  typ  {stdcell_typ_1p20V_25C io_typ_1p2V_3p3V_25C typ_1p20V_25C 5_3_eco}
-  fast {stdcell_fast_1p32V_m40C io_fast_1p32V_3p6V_m40C fast_1p32V_m55C 5_3_eco_fast}
+  slow {stdcell_slow_1p08V_125C io_slow_1p08V_3p0V_125C slow_1p08V_125C 6_final_slow}
+  typ  {stdcell_typ_1p20V_25C io_typ_1p2V_3p3V_25C typ_1p20V_25C 6_final}
+  fast {stdcell_fast_1p32V_m40C io_fast_1p32V_3p6V_m40C fast_1p32V_m55C 6_final_fast}
 }
 lassign [dict get $corner_files $corner_name] cell_view pad_view macro_view spef
 read_lef $tech_lef

@@ -4,7 +4,7 @@ FINAL_ODB ?= $(FLOW_DIR)/6_final.odb
 FINAL_GDS ?= $(FLOW_DIR)/6_final.gds
 # Prefix of the extraction (PREFIX_slow.spef, PREFIX_fast.spef); empty to
 # extract the database afresh into the checks folder
-FINAL_SPEF ?= $(FLOW_DIR)/5_3_eco
+FINAL_SPEF ?= $(FLOW_DIR)/6_final
 FINAL_CHECKS ?= build/checks/final
 FINAL_BAD_CHECKS ?= build/checks/final_bad
 FINAL_BAD_CASE := tests/cases/final_bad

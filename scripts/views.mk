@@ -35,9 +35,9 @@ views: pad-list scan-chain-view $(FLOW_DIR)/6_final.gds
 	    flow/views.tcl > /dev/null || exit 1; \
 	done
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS)/yeppoon_chip.gds
-	cp $(FLOW_DIR)/5_3_eco_slow.spef $(VIEWS)/yeppoon_chip_slow.spef
-	cp $(FLOW_DIR)/5_3_eco.spef $(VIEWS)/yeppoon_chip_typ.spef
-	cp $(FLOW_DIR)/5_3_eco_fast.spef $(VIEWS)/yeppoon_chip_fast.spef
+	cp $(FLOW_DIR)/6_final_slow.spef $(VIEWS)/yeppoon_chip_slow.spef
+	cp $(FLOW_DIR)/6_final.spef $(VIEWS)/yeppoon_chip_typ.spef
+	cp $(FLOW_DIR)/6_final_fast.spef $(VIEWS)/yeppoon_chip_fast.spef
 	mkdir -p $(VIEWS)/sdc && cp constraints/yeppoon_func.sdc constraints/yeppoon_shift.sdc constraints/yeppoon_bist.sdc \
 	  constraints/yeppoon_clocks.sdc constraints/yeppoon_ports.sdc constraints/yeppoon_async.sdc $(VIEWS)/sdc/
 	@ls $(VIEWS)
