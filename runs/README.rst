@@ -41,6 +41,10 @@ v1_4                       ECO, GDS     +0.096    0.000     +0.048    0         
 v1_4_signoff               sign-off     +0.096    0.000     +0.048    0         0      707,150     50.00
 v1_4_release               release      +0.096    0.000     +0.048    0         0      707,150     50.00
 v1_5                       ECO stopped  +0.124    0.000     +0.025    0         n/a    see rec.    51.86
+v1_6_first                 sign-off     see rec.  see rec.  see rec.  0         n/a    711,363     51.78
+v1_6                       ECO, GDS     +0.116    0.000     +0.049    0         0      711,377     51.78
+v1_6_signoff               sign-off     +0.110    0.000     +0.014    0         0      711,377     51.78
+v1_6_release               release      +0.110    0.000     +0.014    0         0      711,377     51.78
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -77,7 +81,14 @@ whole sign-off run, which passed (its WNS is func's, shift +0.606 ns), and
 v1_4_release the release run on the same build. v1_5 is the first build
 with the core sized from the cell area inside the frozen die. Its row is
 the second ECO round's (func), since the fourth stopped on RSZ-0074, and
-its utilization is the floorplan check's expected routed figure.
+its utilization is the floorplan check's expected routed figure. v1_6 is
+the build of release 1.3: its row is the fourth ECO round's extraction
+with the final database's cells, and the finish stage's clock-leaf split
+came after it. v1_6_first is the first sign-off run on that build before
+the split, stopped during DRC after its clocks check had failed on two
+clock pins at 153.55 ps. v1_6_signoff is the whole sign-off run after the
+split, which passed (its WNS is func's, shift +0.307 ns, and its hold is
+fast's), and v1_6_release the release run on the same build.
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -153,5 +164,10 @@ Records
   the core width derived from the synthesized area again, centred in the
   die, the stages to the ECO, the macro leads' fall and the fourth ECO
   round's stop.
+* `Release 1.3 build with the repaired RTL <v1_6.rst>`_ (v1_6,
+  v1_6_first, v1_6_signoff, v1_6_release): the first tree stage's miss
+  through the new pop path, the queue macros' lead aim, RSZ-0074 in the
+  fourth ECO round, the clock leaf split at the finish stage, the
+  sign-off run and the release run.
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

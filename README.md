@@ -9,21 +9,22 @@ to a separate T2 modulator over a byte bus with a forwarded 57.5 MHz clock. The
 chip has about 35,000 logic cells with scan and eight SRAM macros inside a
 60-pad ring, and it is implemented flat as one level, `yeppoon_chip`.
 
-<img src="runs/v1_4.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_4">
+<img src="runs/v1_6.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_6">
 
-**Release 1.2 is signed off.** It lowers the chip's power from 76.21 to
-42.38 mW on the bench's workload, against a target of at most 55.0 mW,
-with a clock tree sized for its loads and 44 clock gates on the registers
-that load rarely (the power breakdown of release 1.1 that decided them is
-in [runs/power_v1_1.rst](runs/power_v1_1.rst)), and it puts antenna diodes
-at the SRAM inputs whose ratio passes the limit once the macros' own
-wiring is counted. Its build, run `v1_4`, passed the whole sign-off run
-(SIGNOFF PASS, 29 checks passed) and the release run; see Release 1.2
-below and [runs/v1_4.rst](runs/v1_4.rst). Utilization stays at 50.00%
-against 52%, a miss listed at the release. The flow since then sizes the
-core again from the cell area inside the frozen die, to bring it back to
-52%; its first build, run `v1_5`, is not signed off yet (After release 1.2
-below).
+**Release 1.3 is signed off.** It repairs three faults of the RTL that
+showed at the chip's ports: a frame of the old map that came out after a
+new map as if it were the new map's first entry, a bank sent by a tick
+while `SCHED_EN` was clear, and `DESC_SET`, `IF_CELLS` and `IF_LENGTH`
+read during an allocation instead of at its start. It also brings the
+utilization back to 51.78% against 52%, with the core sized from the cell
+area inside the frozen die. Its build, run `v1_6`, passed the whole
+sign-off run (SIGNOFF PASS, 28 checks passed) at 42.53 mW on the
+bench's workload against the goal of at most 55.0 mW; see Release 1.3
+below and [runs/v1_6.rst](runs/v1_6.rst).
+
+**Release 1.2 is signed off** at 42.38 mW, with a clock tree sized for its
+loads and 44 clock gates, but at 50.00% utilization, a miss listed at that
+release ([runs/v1_4.rst](runs/v1_4.rst)).
 
 **Release 1.1 is signed off.** The routed and filled chip with its seal
 ring from run `v1_1` (RTL of commit `3f09b41`, flow of commit `6d28a8a`)
@@ -40,27 +41,28 @@ buffers such a driver; see Release 1.0 below and
 
 ## Targets and results
 
-Figures of release 1.2 come from run `v1_4`; release 1.1's are in
+Figures of release 1.3 come from run `v1_6`; those of release 1.2 are in
+[runs/v1_4.rst](runs/v1_4.rst) and release 1.1's in
 [runs/v1_1.rst](runs/v1_1.rst).
 
-| target | specification | measured in run v1_4 | from |
+| target | specification | measured in run v1_6 | from |
 |---|---|---|---|
-| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.38 mW (run v1_1: 76.21): clock 9.27, registers 9.57, pads 22.01, logic 0.83, macros 0.69 | sign-off |
-| core clock, setup | 8.696 ns, slow corner, every mode | met: +0.096 ns in func and bist, +0.606 ns in shift | sign-off |
-| hold | every mode, slow and fast corners | met, +0.048 ns (func, shift and bist at fast) | sign-off |
-| clock-pin slew | at most 150 ps at typical | 139.5 ps at `u_sched.alloc_cycles[10]` | sign-off |
+| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.53 mW (run v1_4: 42.38): clock 9.30, registers 9.64, pads 22.01, logic 0.88, macros 0.69 | sign-off |
+| core clock, setup | 8.696 ns, slow corner, every mode | met: +0.110 ns in func and bist, +0.307 ns in shift | sign-off |
+| hold | every mode, slow and fast corners | met, +0.014 ns (func, shift and bist at fast, `u_sched.cycle_count[2]` to `alloc_cycles[2]`) | sign-off |
+| clock-pin slew | at most 150 ps at typical | 127.1 ps at `u_sched.alloc_number[3]`, after the finish stage's leaf split (153.6 ps before it) | sign-off |
 | slew, capacitance, fanout | the kit's limits | met on every pin, in every mode | sign-off |
 | antennas | the kit's rules | met by the router's count; every SRAM input within 90% of the limit with the macro's own wiring added | sign-off, make final-checks |
-| size | about 31,000 cells with scan | 5,917 scan flops and 53 clock gates (run v1_1: 5,993 flops, 9 gates); 40,354 cells at synthesis against 45,901 | synthesis |
+| size | about 31,000 cells with scan | 5,984 scan flops and 53 clock gates (run v1_4: 5,917 flops); 40,790 cells at synthesis, 31,525 without buffers and ties | synthesis |
 | allocation | at most 1,024 cycles (four lanes) | 695 in the workload, 823 worst case by analysis | bench workload, specification |
 | packer | one 32-bit word per cycle | 1.0 | bench workload |
 | frame tick to first signaling byte | at most 9 cycles (8 in simulation) | 6 | bench workload |
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
 | SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make final-checks |
-| scan chains | 4, balanced within 5% | 1,480 / 1,479 / 1,479 / 1,479, shift simulation passes on the final netlist | make final-checks |
-| utilization | 52% routed, within one point | **missed: 50.00%** (cells 707,150 um2; run v1_1 52.09%), listed in `scripts/listed_misses.txt` at the release; see After release 1.2 | make final-checks |
+| scan chains | 4, balanced within 5% | 1,496 / 1,496 / 1,496 / 1,496, shift simulation passes on the final netlist | make final-checks |
+| utilization | 52% routed, within one point | met: 51.78% (cells 711,377 um2; run v1_4 50.00%) | make final-checks |
 | outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | sign-off |
-| static IR drop | at most 3% per rail | 0.64% (7.72 mV) on VDD, 0.56% on VSS, at 42.38 mW | sign-off |
+| static IR drop | at most 3% per rail | 0.60% (7.15 mV) on VDD, 0.52% on VSS, at 42.53 mW | sign-off |
 | keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks |
 | DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | sign-off |
 
@@ -138,7 +140,7 @@ them too. None is committed.
 | LEF abstract | `yeppoon_chip.lef` | `flow/views.tcl` |
 | Liberty timing models of `func` | `yeppoon_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `flow/views.tcl`, one session a corner |
 | netlist, without and with supply pins | `yeppoon_chip.v`, `yeppoon_chip_pg.v` | `flow/views.tcl` |
-| extraction at each corner | `yeppoon_chip_slow.spef`, `_typ.spef`, `_fast.spef` | the ECO stage |
+| extraction at each corner | `yeppoon_chip_slow.spef`, `_typ.spef`, `_fast.spef` | the finish stage |
 | SDC of each mode | `sdc/yeppoon_func.sdc`, `_shift.sdc`, `_bist.sdc` and the files they source | `constraints/` |
 | pad list | `pad_list.rst` (also in the documentation) | `make pad-list` |
 | scan chains | `scan_chains.txt` | `make scan-chain-view` |
@@ -152,6 +154,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
+| 1.3 | see Release 1.3 | `v1_6` (earlier build `v1_5`) | SIGNOFF PASS |
 | 1.2 | `73355be` | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
 | 1.1 | `532998d` | `v1_1` | SIGNOFF PASS, release run passed |
 | 1.0 | `8eab26f` | `v1_0` | SIGNOFF FAIL (`electrical`, three nets) |
@@ -242,29 +245,57 @@ joins it, then found three SRAM address inputs at 213 to 261 against 200,
 which the router's check and sign-off had passed; the diodes of run v1_4
 come from it ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
 
-## After release 1.2
+## Release 1.3
 
-The outline frozen at RTL freeze is the die, 2,824.80 x 2,275.56 um, which
-the sign-off limits hold as a goal. The core inside it was sized for
-release 1.1's cells, so release 1.2's smaller tree left it at 50.00%. The
-flow now derives the core width from the synthesized cell area again, with
-the growth that run v1_4 measured (1.19 to the routed design, 1.10 from
-placement), and centres the core in the frozen die: 2,027.04 x 1,549.80 um
-at (398.88, 362.88), with 398.88 um of ring on the west and east sides.
-The keep-out moves with the core's north-east corner, to x = 2,175.92 to
-2,425.92 um in die coordinates. The floorplan section of the documents
-derives the figures, and `scripts/listed_misses.txt` is empty again.
+Release 1.3 is signed off. It changes three things against release 1.2:
 
-Run v1_5 is the first build of it, from an empty `build/`. Its placed
-design passed the floorplan check at an expected routed utilization of
-51.86%, and setup at the slow corner came to -0.001 ns after the tree
-stage and +0.016 ns at global route (run v1_4: -0.280 and -0.776 ns), with
-no congested gcell. Two things stop it for now: the fourth ECO round ended
-on an error of the repair step (RSZ-0074, a net whose global route reaches
-one of its two loads), and the macro leads of `u_q1` and `u_q3` fell from
-about 0.5 ns at the tree stage to 0.29 ns after the ECO, under the final
-checks' 0.3 ns. Its record is [runs/v1_5.rst](runs/v1_5.rst). It is not
-signed off, and release 1.2 above stays the signed-off chip.
+- The RTL. A tick now drops the packer's frame whose first byte has not
+  reached the pins, so the first frame after a new map is that map's
+  first entry, and the packer pops a frame's queue bytes only once its
+  first byte is out, so the dropped frame's data stays queued. A tick with
+  `SCHED_EN` clear always sends the EMPTY block. The scheduler holds
+  `DESC_SET`, `IF_CELLS` and `IF_LENGTH` from the start of each
+  allocation. Each fault has a bench phase that failed on release 1.2's
+  RTL (commit `29aa81c`, whose message quotes the failures) and passes
+  now, in the runs `test=signaling` and `test=sched`. The workload run is
+  unchanged.
+- The floorplan. The core width is derived from the synthesized cell area
+  again, with the growth that run v1_4 measured, and the core is centred
+  in the frozen die: 2,037.60 x 1,549.80 um at (393.60, 362.88). The
+  keep-out moves with the core's north-east corner, to x = 2,181.20 to
+  2,431.20 um in die coordinates, and the pad list follows.
+- The flow. The queue macros' clock branches aim at a lead of 0.80 ns and
+  `sg13g2_buf_16` tops the ECO's lead ladder. An ECO round whose
+  `repair_design` stops on RSZ-0074 repairs again on placement estimates.
+  The finish stage gives register clock pins over 140 ps at the typical
+  corner a buffer of their own and extracts the final database, which the
+  final checks and the views read.
+
+Run v1_6 is the release's build. It started from an empty `build/` at
+commit `67ba1b1` with the RTL of `545f9cb` and ran to the third ECO
+round. The fourth round was rerun by hand with the ECO script of
+`a06c4c8` after two stops on RSZ-0074, and the finish stage onwards was
+rebuilt at `c2c0926` after a first sign-off run failed on two clock pins
+at 153.55 ps. Rounds 1 to 3 ran with an ECO script that differs from the
+committed one only in its handling of that error, which they never met,
+so `make` from the release commit should build the same database; that
+rebuild was not run. The record is [runs/v1_6.rst](runs/v1_6.rst).
+`signoff run signoff/yeppoon_chip.toml -j 8 --out build/signoff/full
+--record` ended in SIGNOFF PASS with 28 checks passed: setup +0.110 ns in
+func and bist and +0.307 ns in shift, hold +0.014 ns (at fast, from
+`u_sched.cycle_count[2]` to `alloc_cycles[2]`), no electrical miss,
+clock-pin slew 127.1 ps, 42.53 mW, IR drop 0.60%, DRC and LVS clean. Its
+figures are in `runs/signoff.csv`. On that build, at commit
+`d778ae5` (which adds only that file), `signoff run
+signoff/yeppoon_chip.toml --release -j 8 --out build/signoff/release` took
+21 minutes and ended in SIGNOFF PASS: 30 checks passed, none failed, the
+record check passed on all 20 figures, and the report lists no check as
+not run. The release commit differs from `d778ae5` only in this README and
+the run records. A fresh clone at `d778ae5` with an empty HOME passed
+`.ci/run` in 6.4 minutes beside the release run.
+
+Run v1_5, the first build of the sized core, stopped in its fourth ECO
+round ([runs/v1_5.rst](runs/v1_5.rst)).
 
 ## Release 1.1
 
@@ -305,47 +336,52 @@ reason from the power breakdown of release 1.1
 ([runs/power_v1_1.rst](runs/power_v1_1.rst)) and the plan's review in the
 design review (CG-1 to CG-11). The outline that gave 52% is recorded in
 [runs/freeze.rst](runs/freeze.rst) and is a goal of the sign-off limits,
-and the core width is now fixed in the settings rather than sized from the
-synthesised area. A later RTL change needs a reason from a report, a review
-or a failing test.
+and the core width is sized from the synthesised area inside that outline.
+Release 1.3 changes the RTL again, for three faults that bench phases
+showed failing at the chip's ports (Release 1.3 above). A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
-- Release 1.2's utilization is 50.00% against the specification's 52%
-  within one point, since its core was sized for release 1.1's larger tree
-  and enable muxes (Release 1.2 above). It was listed, not met. The core
-  sized from the cell area (After release 1.2) is not yet signed off.
-- The gated branches spread the ``clk_core`` insertion at the slow corner
-  from 2.49 to 3.15 ns on run v1_4's extraction (0.664 ns; run v1_1 about
-  0.49 ns at the tree stage), because each gate hangs on its own tap with
-  the tree stage's placement estimate. The registers on port paths stay
-  within 0.261 ns, and the clocks check passes.
-- The worst clock-pin slew is 139 ps at the typical corner against the
-  150 ps limit (run v1_1: 59 ps), at the 21 registers behind the
-  allocation-statistics gate, which drives its leaf buffers itself.
-- The macro leads fall by 0.01 to 0.16 ns from the tree stage to the final
-  extraction in run v1_2, all in the same direction: the placement
-  estimate makes the long trunk wires slower than the extraction does, and
-  the registers hang deeper in the trunk than the macro branches
-  ([runs/v1_2.rst](runs/v1_2.rst)). The ECO's ladder brings them back
-  within 0.3 to 0.7 ns, `u_q1` at 0.363 ns in run v1_4. The tree stage's
-  aim of 0.55 ns is not yet raised for it.
+- The gated branches spread the `clk_core` insertion at the slow corner
+  from 2.43 to 3.20 ns on run v1_6's final extraction (0.77 ns; run v1_4
+  0.664 ns), because each gate hangs on its own tap with the tree stage's
+  placement estimate. The registers on port paths stay within 0.12 ns, and
+  the clocks check passes.
+- A gate's leaf net can span registers that lie far apart. In run v1_6 the
+  leaf of the allocation-statistics gate reached 153.6 ps at its far end at
+  the typical corner, over the 150 ps limit, and the finish stage now gives
+  such pins a buffer of their own. The worst clock pin is then 127.1 ps.
+  The tree stage itself does not bound a leaf's span.
+- That buffer comes after the ECO's hold repair, and no hold repair
+  follows it in the flow. It delays the clock of `alloc_cycles[2]` and
+  `[9]`, and hold from `cycle_count[2]` into `alloc_cycles[2]` is +0.014 ns
+  at the fast corner in sign-off, the chip's worst hold slack (run v1_4:
+  +0.048 ns).
+- The macro leads move between the tree stage and the final extraction,
+  in run v1_5 down by up to 0.45 ns on the queue macros and in run v1_6 by
+  at most 0.15 ns either way, and the ECO's ladder chooses each cell on an estimate that
+  the next extraction missed by up to 0.19 ns. The final leads of run v1_6
+  are 0.475 to 0.640 ns against the final checks' 0.3 to 0.7 ns.
+- The cause of RSZ-0074 in the fourth ECO round is not found. The global
+  routes of nets that timing repair rebuilt do not reach all their loads,
+  also after they are brought up to date, so that round's second
+  `repair_design` runs on placement estimates in run v1_6.
 - The ECO's first round reroutes nets whose driver or load it moved, and
   the incremental global router, beside every routed net, takes some of
   them round a macro when the channels between facing macros are full.
-  On the final database `scripts/detours.py` counts 26 nets longer than
-  twice their pins' half-perimeter plus 200 um in run v1_4 (run v1_2: 23,
+  On the final database `scripts/detours.py` counts 20 nets longer than
+  twice their pins' half-perimeter plus 200 um in run v1_6 (run v1_4: 26,
   run v1_1: 42).
   Keeping logic out of those channels at placement removed the detours but
   was not adopted (run `channel_block`, [runs/channel_block.rst](runs/channel_block.rst)).
 - The SRAM inputs' antenna ratios rest on the LEF's single figure for the
   wiring inside each pin, which came within 0.4 of the kit's deck on the
   three address inputs that it marked in run v1_3. Standard-cell nets get
-  a diode only when the router counts them over 200: in run v1_4 the deck,
-  with a diode or driver counted only from the layer that joins it, reads
-  one reset tree buffer's input, `core_reset_buf06038/A`, at 200.08 on
-  Metal4, where the router counts 199.49 and sign-off passes. It is left
-  as it is.
+  a diode only when the router counts them over 200. The kit's antenna
+  deck, with a diode or driver counted only from the layer that joins it,
+  finds no violation on run v1_6's GDS (run v1_4: one reset tree buffer
+  input at 200.08).
 - Two mutants survive, the lost resets of `u_rx1.bit_count_reg` and
   `u_time.pps_event_reg`: no output can differ, for the reasons in
   [runs/closure_clean.rst](runs/closure_clean.rst). The bars allow them
