@@ -154,7 +154,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
-| 1.3 | see Release 1.3 | `v1_6` (earlier build `v1_5`) | SIGNOFF PASS |
+| 1.3 | `3ada56f` | `v1_6` (earlier build `v1_5`) | SIGNOFF PASS, release run passed |
 | 1.2 | `73355be` | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
 | 1.1 | `532998d` | `v1_1` | SIGNOFF PASS, release run passed |
 | 1.0 | `8eab26f` | `v1_0` | SIGNOFF FAIL (`electrical`, three nets) |
@@ -247,7 +247,8 @@ come from it ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
 
 ## Release 1.3
 
-Release 1.3 is signed off. It changes three things against release 1.2:
+Release 1.3 is tagged `v1.3` at commit `3ada56f`, and it is **signed
+off**. It changes three things against release 1.2:
 
 - The RTL. A tick now drops the packer's frame whose first byte has not
   reached the pins, so the first frame after a new map is that map's
