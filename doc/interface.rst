@@ -374,11 +374,12 @@ free, in which case the testbench must accept either result.
        only BB frame bytes.
    * - A frame tick while the core is in reset, or before any allocation
        has ended.
-     - A tick in reset is not seen. A tick that comes before the first
-       allocation after reset has ended (``SCHED_EN`` still low, or its
-       first allocation still running) finds no bank ready and is handled
-       as an unfinished allocation above. The first tick after reset
-       carries IF number 1.
+     - A tick that ends while the core is in reset is not seen, and one
+       that is still high when reset ends counts as a tick. A tick that
+       comes before the first allocation after reset has ended
+       (``SCHED_EN`` still low, or its first allocation still running)
+       finds no bank ready and is handled as an unfinished allocation
+       above. The first tick after reset carries IF number 1.
    * - An SPI transfer while ``rst_n`` is low or the core is in reset.
      - The SPI shift register and bit counter are held clear, so the
        transfer counts fewer than 56 bits and does nothing, as a transfer
