@@ -683,10 +683,6 @@ scheduler
      - out
      - 1
      - pulse, after the last map write: set ``map_bank``'s ready flag
-   * - busy
-     - out
-     - 1
-     - allocating; its rise clears the target bank's ready flag
    * - alloc_cycles
      - out
      - 12
@@ -726,7 +722,8 @@ out_formatter
    * - sched_en
      - in
      - 1
-     - ``CTRL.SCHED_EN``; a tick with it clear sends an EMPTY block
+     - ``CTRL.SCHED_EN``; the bank ready flags are held clear while it is
+       clear, so a tick with it clear sends an EMPTY block
    * - tick
      - out
      - 1
@@ -739,7 +736,7 @@ out_formatter
      - in
      -
      - from the scheduler
-   * - stage_*, bank_done, sched_busy
+   * - stage_*, bank_done
      - in
      -
      - from the scheduler

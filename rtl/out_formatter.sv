@@ -28,7 +28,6 @@ module out_formatter
   input  logic [NUM_PIPES-1:0][2:0]  stage_rates,
   input  logic                       stage_share_err,
   input  logic                       bank_done,
-  input  logic                       sched_busy,
 
   output logic                       fmap0_req,
   output logic                       fmap0_we,
@@ -106,17 +105,14 @@ module out_formatter
 
   // Bank ready flags. A bank_done in the select cycle still counts for the
   // swap. One in the following cycle, which the scheduler sees together with
-  // tick, belongs to the aborted allocation and is ignored.
+  // tick, belongs to the aborted allocation and is ignored. The flags are
+  // held clear while SCHED_EN is clear, so a bank finished before SCHED_EN
+  // fell is never sent. Every allocation thus starts with both flags clear:
+  // its start follows either a select or a cycle with SCHED_EN clear, and
+  // bank_done needs SCHED_EN and no start.
   logic       send_bank;
   logic [1:0] bank_ready;
   logic       swap;
-  logic       busy_last;
-  logic       alloc_begin;
-
-  // An allocation can also start without a tick, when SCHED_EN is set again,
-  // and then rewrites a bank that may still be marked ready. Its start clears
-  // that flag, so no tick swaps in a half-written bank.
-  assign alloc_begin = sched_busy & ~busy_last;
 
   assign target_bank = ~send_bank;
   assign swap = select & sched_en & (bank_ready[target_bank] | (bank_done & map_bank == target_bank));
@@ -125,18 +121,14 @@ module out_formatter
     if (!rst_n) begin
       send_bank <= 1'b0;
       bank_ready <= '0;
-      busy_last <= 1'b0;
     end else begin
-      busy_last <= sched_busy;
-      if (select) begin
+      if (select || !sched_en) begin
         bank_ready <= '0;
         if (swap) begin
           send_bank <= ~send_bank;
         end
       end else if (bank_done && !tick) begin
         bank_ready[map_bank] <= 1'b1;
-      end else if (alloc_begin) begin
-        bank_ready[target_bank] <= 1'b0;
       end
     end
   end

@@ -68,7 +68,6 @@ module scheduler
   output logic                       stage_share_err,
   output logic                       bank_done,
 
-  output logic                       busy,
   output logic [11:0]                alloc_cycles,
   output logic                       share_err_event,
   output logic                       desc_err_event,
@@ -114,6 +113,7 @@ module scheduler
   logic        sched_en_last;
   logic        start;
   logic        running;
+  logic        busy;
   logic        enter_step;
   logic [11:0] cycle_count;
   logic [7:0]  alloc_number;

@@ -572,7 +572,6 @@ module yeppoon_core (
   logic [3:0][2:0]  stage_rates;
   logic             stage_share_err;
   logic             bank_done;
-  logic             sched_busy;
   logic [11:0]      alloc_cycles;
   logic             share_err_event;
   logic             desc_err_event;
@@ -618,7 +617,6 @@ module yeppoon_core (
     .stage_rates(stage_rates),
     .stage_share_err(stage_share_err),
     .bank_done(bank_done),
-    .busy(sched_busy),
     .alloc_cycles(alloc_cycles),
     .share_err_event(share_err_event),
     .desc_err_event(desc_err_event),
@@ -705,7 +703,6 @@ module yeppoon_core (
     .stage_rates(stage_rates),
     .stage_share_err(stage_share_err),
     .bank_done(bank_done),
-    .sched_busy(sched_busy),
     .fmap0_req(fmap0_req),
     .fmap0_we(fmap0_we),
     .fmap0_addr(fmap0_addr),
