@@ -352,6 +352,13 @@ free, in which case the testbench must accept either result.
        are set. Otherwise the tick does not swap. The formatter sends a signaling block
        with ``EMPTY`` and no map entries, ``STATUS.EMPTY`` is set, and the
        scheduler aborts and starts again on the same bank.
+   * - ``SCHED_EN`` is set again after an allocation had finished before
+       it fell, with a frame tick close to the ``CTRL`` write.
+     - Both ready flags are held clear while ``SCHED_EN`` is clear, so the
+       finished bank is never sent. A tick before the write takes effect
+       finds ``SCHED_EN`` clear, and one after it aborts the allocation
+       that ``SCHED_EN`` rising started. Either way the block is EMPTY and
+       ``STATUS.EMPTY`` is set.
    * - The scheduler's last write to a bank ends in the cycle in which a
        tick is selected.
      - A ready flag set in the cycle in which a tick is selected counts, so

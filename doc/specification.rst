@@ -350,12 +350,14 @@ byte     field
 
 The scheduler writes the staged set. The code rate fields carry the
 descriptor's CODE_RATE as written, also for an invalid pipe. Ticks start
-allocations only while ``SCHED_EN`` is set, and a tick with ``SCHED_EN``
-clear sends an EMPTY block, also when an allocation had made its bank ready
-before ``SCHED_EN`` fell. In the cycle that
-selects it after a tick, the formatter copies the staged set into a separate send set, so a
-following allocation can load the next staged set while the current one is
-still being sent. A tick that finds the next bank not ready sends a block
+allocations only while ``SCHED_EN`` is set. The formatter holds both banks'
+ready flags clear while ``SCHED_EN`` is clear, so a tick with ``SCHED_EN``
+clear sends an EMPTY block, and a bank that an allocation made ready before
+``SCHED_EN`` fell is never sent, also not by a tick in the first cycles after
+``SCHED_EN`` is set again. In the cycle that selects it after a tick, the
+formatter copies the staged set into a separate send set, so a following
+allocation can load the next staged set while the current one is still
+being sent. A tick that finds the next bank not ready sends a block
 with EMPTY set, the IF number, and zero for every other field, and no map
 entries. It also raises ``STATUS.EMPTY`` and restarts the scheduler.
 
