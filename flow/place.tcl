@@ -204,6 +204,38 @@ foreach pad [$block getInsts] {
   lappend pad_drivers [add_pad_driver $pad $x $y]
 }
 puts "output stage: $moved cells moved beside their pads, [llength $pad_drivers] pad drivers"
+
+# A pad driver's input can also feed logic deep in the core: the out_clk
+# register drives the formatter's slot logic some 470 um away. Repair then
+# tried to buffer in front of every load of that net, the dont-touch pad
+# driver included, and stopped (RSZ-3006, run v1_7's first start). Those
+# loads get a buffer of their own beside the register, so that the
+# register's net holds only the two buffers and the long net holds no
+# dont-touch pin.
+set pad_branch_cell sg13g2_buf_4
+set branches 0
+foreach driver_name $pad_drivers {
+  set driver [$block findInst $driver_name]
+  set net [[$driver findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver && [$iterm isInputSignal]} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $loads]} continue
+  if {"NULL" in $loads} {
+    error "a load of [$net getName] is not in the timing graph"
+  }
+  lassign [[driver_of $net] getAvgXY] found x y
+  set name [string map {pad_driver_ pad_branch_} $driver_name]
+  insert_buffer -buffer_cell $pad_branch_cell -net [sta::find_net [$net getName]] -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts "output stage: [$net getName] buffered by $name for [llength $loads] core loads"
+  incr branches
+}
+puts "output stage: $branches pad nets with core loads"
 global_connect
 set_dont_touch [get_cells $pad_drivers]
 
