@@ -132,6 +132,49 @@ proc add_pad_driver {pad x y} {
   return $driver_name
 }
 
+# The input of an output-stage cell that leads back to the output register:
+# one that the register drives directly or through an inverter, or else one
+# whose only load is this cell and whose gate the register drives. The pin
+# mux in front of a data pad can be two gates (nor2 and a21oi), and the
+# first of them, left in the core, drove some 500 um of wire to the second
+# at 0.9 ns of slew (run v1_7's first build at global route). In front of
+# out_pipe_id the register drives an inverter into an o21ai.
+proc register_net {net} {
+  set source [driver_of $net]
+  if {$source eq "NULL"} { return 0 }
+  set inst [$source getInst]
+  if {[string match $::output_stage_registers [$inst getName]]} { return 1 }
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} { return 0 }
+  set source [driver_of [[$inst findITerm A] getNet]]
+  expr {$source ne "NULL" && [string match $::output_stage_registers [[$source getInst] getName]]}
+}
+proc single_load {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  expr {$loads == 1 && [llength [$net getBTerms]] == 0}
+}
+proc driven_by_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [register_net [$iterm getNet]]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc stage_input {inst} {
+  set net [driven_by_register $inst]
+  if {$net ne "NULL"} { return $net }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![single_load [$iterm getNet]]} continue
+    set source [driver_of [$iterm getNet]]
+    if {$source eq "NULL" || [[$source getInst] findITerm $::scan_data_pin] ne "NULL"} continue
+    if {[driven_by_register [$source getInst]] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
 set moved 0
 set pad_drivers {}
 foreach pad [$block getInsts] {
@@ -158,15 +201,7 @@ foreach pad [$block getInsts] {
     $inst setPlacementStatus PLACED
     incr moved
     if {[$inst findITerm $scan_data_pin] ne "NULL"} break
-    set next "NULL"
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set source [driver_of [$iterm getNet]]
-      if {$source ne "NULL" && [string match $output_stage_registers [[$source getInst] getName]]} {
-        set next [$iterm getNet]
-      }
-    }
-    set net $next
+    set net [stage_input $inst]
   }
 }
 
