@@ -64,9 +64,9 @@ release 1.2 took about 68,000 um2 of cells out and left that core at
 the growth that run v1_4 measured from synthesis to the routed design
 (1.186), and the core is centred in the frozen die::
 
-   core area  = (603,147 x 1.19 + 923,880) / 0.52   = 3,156,970 um2
-   core width = 3,156,970 / 1,549.80               = 2,037.0 um, taken as 2,037.60 um
-   ring       = (2,824.80 - 2,037.60) / 2           = 393.60 um on the west and east sides
+   core area  = (605,362 x 1.19 + 923,880) / 0.52   = 3,162,039 um2
+   core width = 3,162,039 / 1,549.80               = 2,040.3 um, taken as 2,040.48 um
+   ring       = (2,824.80 - 2,040.48) / 2           = 392.16 um on the west and east sides
 
 The width is a whole number of 0.48 um sites that leaves the same ring on
 both sides. The south and north rings stay 362.88 um deep.
@@ -188,8 +188,8 @@ Keep-out
 --------
 
 The keep-out is the 250 x 250 um square at the north-east core corner,
-at x = 1,787.60 to 2,037.60 um and y = 1,299.80 to 1,549.80 um from the
-core's origin in the floorplan of the 2,037.60 um core (its die
+at x = 1,790.48 to 2,040.48 um and y = 1,299.80 to 1,549.80 um from the
+core's origin in the floorplan of the 2,040.48 um core (its die
 coordinates are in the integration notes). It is 62,500 um2, 2.0% of the
 core. It is a placement blockage and a routing blockage on every layer,
 power grid included, so no straps, rails or vias enter it. The core power

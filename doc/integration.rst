@@ -99,10 +99,11 @@ Keep-out
 
 The fuse bank and process monitor take the 250 x 250 um square at the
 north-east corner of the core. In die coordinates of the floorplan with
-the 2,037.60 um core it spans x = 2,181.20 to 2,431.20 um and y = 1,662.68
+the 2,040.48 um core it spans x = 2,182.64 to 2,432.64 um and y = 1,662.68
 to 1,912.68 um, and its north and east edges are the core's. In releases
 1.0 to 1.2, whose core was 2,104.80 um wide, it spanned x = 2,214.80 to
-2,464.80 um. It is a
+2,464.80 um, and in release 1.3, whose core was 2,037.60 um wide, x =
+2,181.20 to 2,431.20 um. It is a
 placement blockage and a routing obstruction on every routing layer from
 Metal1 to TopMetal2, so no cell, signal wire, power strap, rail or via lies
 inside. The standard-cell rows stop 1 um short of it, the power grid stage
