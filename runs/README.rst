@@ -45,6 +45,11 @@ v1_6_first                 sign-off     see rec.  see rec.  see rec.  0         
 v1_6                       ECO, GDS     +0.116    0.000     +0.049    0         0      711,377     51.78
 v1_6_signoff               sign-off     +0.110    0.000     +0.014    0         0      711,377     51.78
 v1_6_release               release      +0.110    0.000     +0.014    0         0      711,377     51.78
+v1_7_first                 placement    see rec.  see rec.  see rec.  n/a       n/a    see rec.    n/a
+v1_7_second                global rte   -0.357    -0.765    +0.005    0         n/a    see rec.    n/a
+v1_7                       ECO, GDS     +0.002    0.000     +0.046    0         0      717,394     51.90
+v1_7_signoff               sign-off     +0.002    0.000     +0.046    0         0      717,394     51.90
+v1_7_release               release      +0.002    0.000     +0.046    0         0      717,394     51.90
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -88,7 +93,14 @@ came after it. v1_6_first is the first sign-off run on that build before
 the split, stopped during DRC after its clocks check had failed on two
 clock pins at 153.55 ps. v1_6_signoff is the whole sign-off run after the
 split, which passed (its WNS is func's, shift +0.307 ns, and its hold is
-fast's), and v1_6_release the release run on the same build.
+fast's), and v1_6_release the release run on the same build. v1_7 is the
+build of release 1.4: v1_7_first stopped in placement's repair on
+RSZ-3006, v1_7_second was stopped during detailed routing after its
+output-port misses at global route (the row), and v1_7's row is the
+fourth ECO round's extraction with the final database's cells. The
+finish stage split no leaf. v1_7_signoff is its whole sign-off run,
+which passed (its WNS is func's, shift +0.855 ns, and its hold is
+fast's), and v1_7_release the release run on the same build.
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -169,5 +181,9 @@ Records
   through the new pop path, the queue macros' lead aim, RSZ-0074 in the
   fourth ECO round, the clock leaf split at the finish stage, the
   sign-off run and the release run.
+* `Release 1.4 build with the ready flags held clear <v1_7.rst>`_ (v1_7,
+  v1_7_first, v1_7_second, v1_7_signoff, v1_7_release): the output stage's
+  RSZ-3006 and its port misses at global route, the ECO rounds at +0.002
+  ns, and the sign-off and release runs.
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

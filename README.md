@@ -9,18 +9,19 @@ to a separate T2 modulator over a byte bus with a forwarded 57.5 MHz clock. The
 chip has about 35,000 logic cells with scan and eight SRAM macros inside a
 60-pad ring, and it is implemented flat as one level, `yeppoon_chip`.
 
-<img src="runs/v1_6.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_6">
+<img src="runs/v1_7.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_7">
 
-**Release 1.3 is signed off.** It repairs three faults of the RTL that
-showed at the chip's ports: a frame of the old map that came out after a
-new map as if it were the new map's first entry, a bank sent by a tick
-while `SCHED_EN` was clear, and `DESC_SET`, `IF_CELLS` and `IF_LENGTH`
-read during an allocation instead of at its start. It also brings the
-utilization back to 51.78% against 52%, with the core sized from the cell
-area inside the frozen die. Its build, run `v1_6`, passed the whole
-sign-off run (SIGNOFF PASS, 28 checks passed) at 42.53 mW on the
-bench's workload against the goal of at most 55.0 mW; see Release 1.3
-below and [runs/v1_6.rst](runs/v1_6.rst).
+**Release 1.4 is signed off.** It repairs one more fault of the RTL that
+showed at the chip's ports: a tick in the first cycles after `SCHED_EN` is
+set again sent the bank of an allocation that had finished before
+`SCHED_EN` fell. Its build, run `v1_7`, passed the whole sign-off run
+(SIGNOFF PASS, 29 checks passed) at 42.70 mW on the bench's workload
+against the goal of at most 55.0 mW, at 51.90% utilization; see
+Release 1.4 below and [runs/v1_7.rst](runs/v1_7.rst).
+
+**Release 1.3 is signed off** at 42.53 mW and 51.78% utilization, with
+the repairs of three faults of the RTL at the chip's ports
+([runs/v1_6.rst](runs/v1_6.rst)).
 
 **Release 1.2 is signed off** at 42.38 mW, with a clock tree sized for its
 loads and 44 clock gates, but at 50.00% utilization, a miss listed at that
@@ -41,28 +42,29 @@ buffers such a driver; see Release 1.0 below and
 
 ## Targets and results
 
-Figures of release 1.3 come from run `v1_6`; those of release 1.2 are in
+Figures of release 1.4 come from run `v1_7`; those of release 1.3 are in
+[runs/v1_6.rst](runs/v1_6.rst), release 1.2's in
 [runs/v1_4.rst](runs/v1_4.rst) and release 1.1's in
 [runs/v1_1.rst](runs/v1_1.rst).
 
-| target | specification | measured in run v1_6 | from |
+| target | specification | measured in run v1_7 | from |
 |---|---|---|---|
-| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.53 mW (run v1_4: 42.38): clock 9.30, registers 9.64, pads 22.01, logic 0.88, macros 0.69 | sign-off |
-| core clock, setup | 8.696 ns, slow corner, every mode | met: +0.110 ns in func and bist, +0.307 ns in shift | sign-off |
-| hold | every mode, slow and fast corners | met, +0.014 ns (func, shift and bist at fast, `u_sched.cycle_count[2]` to `alloc_cycles[2]`) | sign-off |
-| clock-pin slew | at most 150 ps at typical | 127.1 ps at `u_sched.alloc_number[3]`, after the finish stage's leaf split (153.6 ps before it) | sign-off |
+| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.70 mW (run v1_6: 42.53): clock 9.54, registers 9.63, pads 22.01, logic 0.84, macros 0.69 | sign-off |
+| core clock, setup | 8.696 ns, slow corner, every mode | met: +0.002 ns in func and bist, +0.855 ns in shift | sign-off |
+| hold | every mode, slow and fast corners | met, +0.046 ns (func at fast, `u_sched.share_err_event` to `u_format.if_count[4]`; run v1_6: +0.014) | sign-off |
+| clock-pin slew | at most 150 ps at typical | 136.7 ps at `u_sched.alloc_cycles[3]` (run v1_6: 127.1); the finish stage split no leaf | sign-off |
 | slew, capacitance, fanout | the kit's limits | met on every pin, in every mode | sign-off |
 | antennas | the kit's rules | met by the router's count; every SRAM input within 90% of the limit with the macro's own wiring added | sign-off, make final-checks |
-| size | about 31,000 cells with scan | 5,984 scan flops and 53 clock gates (run v1_4: 5,917 flops); 40,790 cells at synthesis, 31,525 without buffers and ties | synthesis |
+| size | about 31,000 cells with scan | 5,983 scan flops and 53 clock gates; 41,189 cells at synthesis, 31,864 without buffers and ties | synthesis |
 | allocation | at most 1,024 cycles (four lanes) | 695 in the workload, 823 worst case by analysis | bench workload, specification |
 | packer | one 32-bit word per cycle | 1.0 | bench workload |
 | frame tick to first signaling byte | at most 9 cycles (8 in simulation) | 6 | bench workload |
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
 | SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make final-checks |
-| scan chains | 4, balanced within 5% | 1,496 / 1,496 / 1,496 / 1,496, shift simulation passes on the final netlist | make final-checks |
-| utilization | 52% routed, within one point | met: 51.78% (cells 711,377 um2; run v1_4 50.00%) | make final-checks |
+| scan chains | 4, balanced within 5% | 1,496 / 1,496 / 1,496 / 1,495, shift simulation passes on the final netlist | make final-checks |
+| utilization | 52% routed, within one point | met: 51.90% (cells 717,394 um2; run v1_6 51.78%) | make final-checks |
 | outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | sign-off |
-| static IR drop | at most 3% per rail | 0.60% (7.15 mV) on VDD, 0.52% on VSS, at 42.53 mW | sign-off |
+| static IR drop | at most 3% per rail | 0.65% (7.80 mV) on VDD, 0.56% on VSS, at 42.70 mW | sign-off |
 | keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks |
 | DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | sign-off |
 
@@ -154,6 +156,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
+| 1.4 | tag `v1.4` | `v1_7` | SIGNOFF PASS, release run passed |
 | 1.3 | `3ada56f` | `v1_6` (earlier build `v1_5`) | SIGNOFF PASS, release run passed |
 | 1.2 | `73355be` | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
 | 1.1 | `532998d` | `v1_1` | SIGNOFF PASS, release run passed |
@@ -244,6 +247,60 @@ kit's antenna deck, a diode or driver counted only from the layer that
 joins it, then found three SRAM address inputs at 213 to 261 against 200,
 which the router's check and sign-off had passed; the diodes of run v1_4
 come from it ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
+
+## Release 1.4
+
+Release 1.4 is tagged `v1.4`, and it is **signed off**. It changes two
+things against release 1.3:
+
+- The RTL. The formatter holds both banks' ready flags clear while
+  `SCHED_EN` is clear. Release 1.3 cleared a bank's flag only at a tick's
+  select or one cycle after the scheduler's start, so a tick selected in
+  the cycle in which `SCHED_EN` rose, or in the next one, sent the bank
+  of an allocation that had finished before `SCHED_EN` fell. Every
+  allocation now starts with both flags clear, so the start's own clearing
+  of the flag and the scheduler's `busy` output that fed it are gone. A
+  bench phase at the end of `test=sched` puts a tick at eight positions
+  around the `CTRL` write that sets `SCHED_EN` again, from 3 cycles before
+  its 56th `spi_sck` edge to 8 cycles after it. It failed on release 1.3's
+  RTL at 2 cycles after (commit `52d1e3d`, whose message quotes the
+  failure) and passes now. The workload run is unchanged.
+- The flow's output stage. The core loads of a pad's input net get a
+  buffer of their own beside the net's driver, since placement's repair
+  otherwise stopped on the dont-touch pad driver of `out_clk`
+  (RSZ-3006). The relocation beside the output pads follows each pad's
+  pin mux back to its register through gates and inverters, so the
+  mux's first gate no longer drives 500 um of wire to the pad.
+
+The core is sized from the new synthesis as before: 2,040.48 x 1,549.80
+um at (392.16, 362.88), with the keep-out at x = 2,182.64 to 2,432.64 um
+in die coordinates, and the pad list follows.
+
+Run v1_7 is the release's build. Synthesis and the floorplan ran from an
+empty `build/` on a clone of `6b52e42`. The flow stopped twice, in
+placement on RSZ-3006 and, by hand during detailed routing, after setup
+misses of up to 0.357 ns on four output ports at global route, and each
+flow change above came from one of them. The files that synthesis and the floorplan read
+did not change after that, so the third start, `make final-checks` at
+`62385ce`, kept them and ran from placement to the final checks in one
+go; `make views` followed at `e99f6ea`, which names run v1_7 in the
+views. A rebuild from an empty `build/` at the release commit was not
+run.
+The record is [runs/v1_7.rst](runs/v1_7.rst). `signoff run
+signoff/yeppoon_chip.toml -j 8 --out build/signoff/full --record` ended
+in SIGNOFF PASS with 29 checks passed: setup +0.002 ns in func and
+bist and +0.855 ns in shift, hold +0.046 ns, no electrical miss,
+clock-pin slew 136.7 ps, 42.70 mW, IR drop 0.65%, DRC and LVS
+clean. Its figures are in `runs/signoff.csv`. On that build, at commit `d6e0153`
+(which adds only that file), `signoff run signoff/yeppoon_chip.toml
+--release -j 8 --out build/signoff/release` took 21 minutes and ended in
+SIGNOFF PASS: 30 checks passed, none failed, the record check passed on
+all 20 figures, and the report lists no check as not run. The release
+commit differs from `d6e0153` only in this README, the layout picture and
+the run records.
+
+The release needs no ECO or metal patch outside the flow: the ECO rounds
+and the finish stage are stages of `make`.
 
 ## Release 1.3
 
@@ -339,40 +396,47 @@ design review (CG-1 to CG-11). The outline that gave 52% is recorded in
 [runs/freeze.rst](runs/freeze.rst) and is a goal of the sign-off limits,
 and the core width is sized from the synthesised area inside that outline.
 Release 1.3 changes the RTL again, for three faults that bench phases
-showed failing at the chip's ports (Release 1.3 above). A later RTL change
+showed failing at the chip's ports, and release 1.4 for one more (Release
+1.3 and Release 1.4 above). A later RTL change
 needs a reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
+- Setup in func and bist is met by +0.002 ns at the slow corner on the
+  scheduler's budget step (`g_lane[2].u_lane.budget[3]` to `budget[14]`),
+  the thinnest margin of any release (run v1_6: +0.110 ns). The ECO's
+  timing repair, with a setup margin of 0.15 ns, ended its fourth round at
+  +0.002 ns on its own extraction and got no further.
 - The gated branches spread the `clk_core` insertion at the slow corner
-  from 2.43 to 3.20 ns on run v1_6's final extraction (0.77 ns; run v1_4
-  0.664 ns), because each gate hangs on its own tap with the tree stage's
-  placement estimate. The registers on port paths stay within 0.12 ns, and
-  the clocks check passes.
-- A gate's leaf net can span registers that lie far apart. In run v1_6 the
-  leaf of the allocation-statistics gate reached 153.6 ps at its far end at
-  the typical corner, over the 150 ps limit, and the finish stage now gives
-  such pins a buffer of their own. The worst clock pin is then 127.1 ps.
-  The tree stage itself does not bound a leaf's span.
-- That buffer comes after the ECO's hold repair, and no hold repair
-  follows it in the flow. It delays the clock of `alloc_cycles[2]` and
-  `[9]`, and hold from `cycle_count[2]` into `alloc_cycles[2]` is +0.014 ns
-  at the fast corner in sign-off, the chip's worst hold slack (run v1_4:
-  +0.048 ns).
+  from 2.46 to 3.24 ns on run v1_7's final extraction (0.78 ns; run v1_6
+  0.77 ns), because each gate hangs on its own tap with the tree stage's
+  placement estimate. The registers on port paths stay within 0.08 ns,
+  and the clocks check passes.
+- A gate's leaf net can span registers that lie far apart, and the tree
+  stage does not bound a leaf's span. The finish stage gives register
+  clock pins over 140 ps at the typical corner a buffer of their own,
+  after the ECO's hold repair and with no hold repair following it. Run
+  v1_6 needed one such buffer, which left hold at +0.014 ns; run v1_7
+  needed none.
 - The macro leads move between the tree stage and the final extraction,
-  in run v1_5 down by up to 0.45 ns on the queue macros and in run v1_6 by
-  at most 0.15 ns either way, and the ECO's ladder chooses each cell on an estimate that
-  the next extraction missed by up to 0.19 ns. The final leads of run v1_6
-  are 0.475 to 0.640 ns against the final checks' 0.3 to 0.7 ns.
+  in run v1_7 down by up to 0.30 ns on the queue macros, and the ECO's
+  ladder chooses each cell on an estimate of the next extraction. The
+  final leads of run v1_7 are 0.422 to 0.612 ns against the final checks'
+  0.3 to 0.7 ns.
 - The cause of RSZ-0074 in the fourth ECO round is not found. The global
   routes of nets that timing repair rebuilt do not reach all their loads,
   also after they are brought up to date, so that round's second
-  `repair_design` runs on placement estimates in run v1_6.
+  `repair_design` runs on placement estimates, in runs v1_6 and v1_7.
+- The flow's own electrical reports count antenna diodes as fanout, so
+  run v1_7's last ECO round lists two drivers over the limit of 8 (a
+  clock trunk buffer with six loads and four diodes, and a repair buffer
+  with five loads and five diodes) that sign-off, which counts diodes as
+  capacitance only, passes.
 - The ECO's first round reroutes nets whose driver or load it moved, and
   the incremental global router, beside every routed net, takes some of
   them round a macro when the channels between facing macros are full.
   On the final database `scripts/detours.py` counts 20 nets longer than
-  twice their pins' half-perimeter plus 200 um in run v1_6 (run v1_4: 26,
+  twice their pins' half-perimeter plus 200 um in run v1_7 (run v1_6: 20,
   run v1_1: 42).
   Keeping logic out of those channels at placement removed the detours but
   was not adopted (run `channel_block`, [runs/channel_block.rst](runs/channel_block.rst)).
@@ -381,8 +445,10 @@ needs a reason from a report, a review or a failing test.
   three address inputs that it marked in run v1_3. Standard-cell nets get
   a diode only when the router counts them over 200. The kit's antenna
   deck, with a diode or driver counted only from the layer that joins it,
-  finds no violation on run v1_6's GDS (run v1_4: one reset tree buffer
-  input at 200.08).
+  finds one gate input on run v1_7's GDS at a cumulative ratio of 200.56
+  against 200 (`_62441_`, an `sg13g2_a21oi_1` at x = 1,168 um, y = 1,281
+  um), which the router's count and sign-off's antenna check pass (run
+  v1_6: none).
 - Two mutants survive, the lost resets of `u_rx1.bit_count_reg` and
   `u_time.pps_event_reg`: no output can differ, for the reasons in
   [runs/closure_clean.rst](runs/closure_clean.rst). The bars allow them
