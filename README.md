@@ -156,7 +156,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
-| 1.4 | tag `v1.4` | `v1_7` | SIGNOFF PASS, release run passed |
+| 1.4 | `7e90a91` | `v1_7` | SIGNOFF PASS, release run passed |
 | 1.3 | `3ada56f` | `v1_6` (earlier build `v1_5`) | SIGNOFF PASS, release run passed |
 | 1.2 | `73355be` | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
 | 1.1 | `532998d` | `v1_1` | SIGNOFF PASS, release run passed |
@@ -250,8 +250,8 @@ come from it ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
 
 ## Release 1.4
 
-Release 1.4 is tagged `v1.4`, and it is **signed off**. It changes two
-things against release 1.3:
+Release 1.4 is tagged `v1.4` at commit `7e90a91`, and it is **signed
+off**. It changes two things against release 1.3:
 
 - The RTL. The formatter holds both banks' ready flags clear while
   `SCHED_EN` is clear. Release 1.3 cleared a bank's flag only at a tick's
@@ -297,7 +297,8 @@ clean. Its figures are in `runs/signoff.csv`. On that build, at commit `d6e0153`
 SIGNOFF PASS: 30 checks passed, none failed, the record check passed on
 all 20 figures, and the report lists no check as not run. The release
 commit differs from `d6e0153` only in this README, the layout picture and
-the run records.
+the run records. A fresh clone at `d6e0153` with an empty HOME passed
+`.ci/run` in 7.4 minutes on an otherwise idle machine.
 
 The release needs no ECO or metal patch outside the flow: the ECO rounds
 and the finish stage are stages of `make`.
