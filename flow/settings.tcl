@@ -126,8 +126,11 @@ set supply_pin_patterns {
   IOVDD {^iovdd$}
   IOVSS {^iovss$}
 }
+# The two ring halves are wider than 5 um and run far beside each other, so
+# they stand at the kit's 5 um space for such TopMetal2 lines (rule TM2.bR),
+# not at the 2 um of narrow lines.
 set ring_width 10.0
-set ring_spacing 2.0
+set ring_spacing 5.0
 set ring_offset 4.5
 set strap_width 2.2
 set strap_pitch 75.6
