@@ -200,6 +200,11 @@ Power grid
 
 The core ring is on TopMetal1 and TopMetal2, in the gap between the pads
 and the core, and it is fed by the four core supply pairs, one on each side.
+Its ``VDD`` and ``VSS`` halves are 10 um wide, 4.5 um off the core and 5 um
+apart, so the ring is 29.5 um deep. The 5 um is the kit's space beside a
+TopMetal2 line wider than 5 um over a parallel run of more than 50 um
+(rule TM2.bR, one of the kit's recommended rules); the sign-off run checks
+it with the extra rules (see the README).
 Straps cross the core on TopMetal1 (vertical) and TopMetal2 (horizontal).
 The standard-cell rows get Metal1 rails, tied up to TopMetal1 by via stacks.
 Over the macros, horizontal Metal5 stripes cross their upright Metal4

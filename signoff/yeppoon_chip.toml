@@ -15,6 +15,12 @@ synth = "build/flow/1_synth.v"
 odb = "$final_dir/$final_odb"
 gds = "$final_dir/6_final.gds"
 
+# The kit's extra rules, TopMetal2's wide-line space (TM2.bR) among them, run
+# on every sign-off run of the final chip; a release run leaves them out on a
+# design of this size
+[decks]
+extra_rules = true
+
 # Pad views beside the kit's corners
 [[corner]]
 name = "slow_1p08V_125C"
