@@ -470,6 +470,33 @@ proc repair_design_routed {} {
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
 }
+# Timing repair builds its trees from the same global routes. In the fourth
+# round of run v1_8 it stopped before its first move on a net from
+# placement's fanout repair whose route reached one of its four loads
+# (RSZ-0074), also with that net dont_touch and with the buffering moves
+# left out. On that error the repair runs again on placement estimates,
+# which give Steiner trees, and the rest of the round stays on them, as
+# after the same error in repair_design. The round's extraction and
+# sign-off judge the result, and the round summary records the fallback.
+set timing_fallbacks {}
+proc repair_timing_routed {args} {
+  utl::redirectStringBegin
+  set failed [catch {repair_timing {*}$args} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {!$failed} {
+    return
+  }
+  if {$message ne "RSZ-0074"} {
+    error "ECO: repair_timing stopped: $message"
+  }
+  set line $message
+  regexp {\[ERROR RSZ-0074\][^\n]*} $text line
+  puts "ECO: repair_timing runs again on placement estimates after: $line"
+  lappend ::timing_fallbacks "repair_timing $args: $line"
+  estimate_parasitics -placement
+  repair_timing {*}$args
+}
 proc repair_electrical {} {
   if {$::eco_mode eq "shift"} {
     repair_design_routed
@@ -490,16 +517,16 @@ if {$eco_mode eq "shift"} {
   repair_electrical
   upsize_reset_repeaters
   upsize_overloaded_drivers
-  repair_timing -setup -setup_margin 0.15
+  repair_timing_routed -setup -setup_margin 0.15
   repair_electrical
 } else {
   repair_electrical
   upsize_reset_repeaters
   swap_lead_cells
   upsize_overloaded_drivers
-  repair_timing -setup_margin 0.15 -hold_margin 0.05
+  repair_timing_routed -setup_margin 0.15 -hold_margin 0.05
   set_case_analysis 1 [get_ports test_mode]
-  repair_timing -hold -hold_margin 0.05
+  repair_timing_routed -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports test_mode]
   repair_electrical
 }
@@ -740,6 +767,10 @@ fail_on_floating_supply
 puts $handle "diodes added at macro inputs: $diodes"
 puts $handle "repair_design runs on placement estimates after RSZ-0074: [llength $repair_fallbacks]"
 foreach line $repair_fallbacks {
+  puts $handle "  $line"
+}
+puts $handle "repair_timing runs on placement estimates after RSZ-0074: [llength $timing_fallbacks]"
+foreach line $timing_fallbacks {
   puts $handle "  $line"
 }
 puts $handle "after: [llength $antenna_left] macro inputs over 90% of the antenna limit with the macro's own metal"
