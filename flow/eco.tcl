@@ -165,12 +165,26 @@ proc upsize_overloaded_drivers {} {
 set overload_buffer sg13g2_buf_4
 # The kit's fanout limit
 set max_fanout 8
+#
+# A macro input over its slew limit gets the same buffer whatever its
+# driver. In run v1_8 u_q0's A_MEN stayed at 0.60 to 0.62 ns against 0.595
+# from the second round on, and u_desc's at 0.63 in run v1_7: the driver,
+# an sg13g2_nor2_1 beside the macro with 13 fF and 0.2 kOhm of wire, passes
+# on the edges of its own inputs (1.87 ns from a placement fanout buffer),
+# which the next drive strength would not take out, while a buffer gives
+# the pin an edge of its own.
 proc buffer_overloaded_drivers {} {
   set nets {}
+  set macro_slew_nets {}
   foreach check {max_slew max_capacitance} {
     foreach pin_object [violating_pins $check] {
       set net [sta::sta_to_db_net [get_nets -of_objects $pin_object]]
-      if {$net eq "NULL" || [lsearch -exact $nets $net] >= 0} continue
+      if {$net eq "NULL"} continue
+      if {$check eq "max_slew" && [get_property $pin_object direction] eq "input"
+          && [[[sta::sta_to_db_inst [get_cells -of_objects $pin_object]] getMaster] isBlock]} {
+        lappend macro_slew_nets $net
+      }
+      if {[lsearch -exact $nets $net] >= 0} continue
       lappend nets $net
     }
   }
@@ -182,7 +196,7 @@ proc buffer_overloaded_drivers {} {
     set inst [$driver getInst]
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isPad] || [string match *clkbuf* [$inst getName]]} continue
-    if {[regexp {^(.*_)(\d+)$} [$master getName] -> stem strength] &&
+    if {[lsearch -exact $macro_slew_nets $net] < 0 && [regexp {^(.*_)(\d+)$} [$master getName] -> stem strength] &&
         [[ord::get_db] findMaster $stem[expr {$strength * 2}]] ne "NULL"} continue
     set loads {}
     foreach iterm [$net getITerms] {
@@ -200,7 +214,7 @@ proc buffer_overloaded_drivers {} {
     puts "ECO: [$net getName] driven by [$inst getName] ([$master getName]) buffered by $::overload_buffer for [llength $loads] loads"
     incr buffered
   }
-  puts "ECO: $buffered drivers without a stronger variant buffered"
+  puts "ECO: $buffered drivers without a stronger variant or of a macro input over its slew limit buffered"
 }
 
 # A driver over the fanout limit that repair leaves alone (in run v1_2 a
