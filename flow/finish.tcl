@@ -59,7 +59,45 @@ foreach iterm $over_pins {
 }
 puts $handle "leaf nets split: [llength $over_nets]"
 
-if {[llength $over_nets]} {
+# Drivers over their capacitance limit
+# The fourth ECO round reroutes the nets that it touched and is judged on
+# its own extraction afterwards, with no repair following. In run v1_8 that
+# left a capture register's read net, which repair leaves alone, at
+# 311.5 fF against 300 at the slow corner (u_q3's rdata[10]). A driver over
+# its limit on the slow extraction (capacitance 1.12 times, as at sign-off)
+# takes the next drive strength of its cell, as in the ECO rounds, and is
+# placed and routed again with the clock leaves' buffers. The limits are
+# those of the typical Liberty, which for the kit's cells equal the slow
+# corner's.
+read_spef $out/5_3_eco_slow.spef
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+read_spef $out/5_3_eco.spef
+set upsize_cells {}
+foreach line [split $cap_report \n] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [lindex $line 0]
+  if {[string match u_pad_*/pad $pin]} continue
+  set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+  if {[llength $pin_object] != 1} {
+    error "finish: cannot find the pin $pin of the capacitance report"
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin_object]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
+    error "finish: $pin is over its capacitance limit and $master has no drive strength"
+  }
+  set stronger [[ord::get_db] findMaster $stem[expr {$strength * 2}]]
+  if {$stronger eq "NULL"} {
+    error "finish: $pin is over its capacitance limit and $master has no stronger variant"
+  }
+  lappend upsize_cells [list $inst $stronger]
+  puts $handle [format "capacitance %s: %s, %s -> %s" $pin [lindex $line 2] $master [$stronger getName]]
+}
+puts $handle "drivers upsized: [llength $upsize_cells]"
+
+if {[llength $over_nets] || [llength $upsize_cells]} {
   set route_layers [join $signal_layers -]
   set_routing_layers -signal $route_layers -clock $route_layers
   global_route -start_incremental
@@ -104,6 +142,26 @@ if {[llength $over_nets]} {
       }
     }
     incr index
+  }
+  foreach pair $upsize_cells {
+    lassign $pair inst stronger
+    $inst swapMaster $stronger
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+    lassign [$inst getLocation] x y
+    set reach [expr {10 * $dbu}]
+    foreach decap [$block getInsts] {
+      if {![string match sg13g2_decap* [[$decap getMaster] getName]]} continue
+      lassign [$decap getLocation] dx dy
+      if {abs($dx - $x) <= 2 * $reach && abs($dy - $y) <= 2 * $reach} {
+        odb::dbInst_destroy $decap
+      }
+    }
   }
   global_connect
 
