@@ -3,7 +3,7 @@
 VIEW_ODB ?= $(FLOW_DIR)/6_final.odb
 VIEWS ?= build/views
 # Run record that the database belongs to, named in the generated files
-VIEW_RUN ?= v1_8
+VIEW_RUN ?= v1_9
 
 .PHONY: pad-list scan-chain-view
 
