@@ -50,6 +50,15 @@ v1_7_second                global rte   -0.357    -0.765    +0.005    0         
 v1_7                       ECO, GDS     +0.002    0.000     +0.046    0         0      717,394     51.90
 v1_7_signoff               sign-off     +0.002    0.000     +0.046    0         0      717,394     51.90
 v1_7_release               release      +0.002    0.000     +0.046    0         0      717,394     51.90
+v1_8_first                 ECO stopped  see rec.  see rec.  see rec.  0         n/a    see rec.    n/a
+v1_8_second                sign-off     see rec.  see rec.  see rec.  0         n/a    see rec.    n/a
+v1_8_third                 sign-off     see rec.  see rec.  +0.045    0         n/a    see rec.    n/a
+v1_8                       ECO, GDS     +0.134    0.000     +0.045    0         0      718,537     51.94
+v1_8_signoff               sign-off     +0.163    0.000     +0.045    0         0      718,537     51.94
+v1_8_release               cut off      n/a       n/a       n/a       0         n/a    718,537     51.94
+v1_9                       ECO, GDS     +0.161    0.000     +0.039    0         0      718,140     51.92
+v1_9_signoff               sign-off     +0.205    0.000     +0.039    0         0      718,140     51.92
+v1_9_release               release      +0.205    0.000     +0.039    0         0      718,140     51.92
 =========================  ===========  ========  ========  ========  ========  =====  ==========  ======
 
 From closure_eco on, the flow's slow corner reads the extraction with
@@ -101,6 +110,25 @@ fourth ECO round's extraction with the final database's cells. The
 finish stage split no leaf. v1_7_signoff is its whole sign-off run,
 which passed (its WNS is func's, shift +0.855 ns, and its hold is
 fast's), and v1_7_release the release run on the same build.
+v1_8 is release 1.5's first build, with the core ring's halves 5 um
+apart: v1_8_first stopped in the fourth ECO round on RSZ-0074 in timing
+repair, v1_8_second is a partial sign-off run (electrical only) on the
+second start's final database, which failed on u_q0's ``A_MEN`` slew,
+and v1_8_third one on the third start's before the finish stage's
+upsizing, which failed on u_q3's ``rdata[10]`` load. v1_8's row is the
+fourth ECO round's extraction with the final database's cells; the finish
+stage then split one clock leaf and upsized that register.
+v1_8_signoff is its whole sign-off run, with the kit's extra rules (its
+WNS is func's, shift +0.406 ns, and its hold is fast's), and
+v1_8_release the release run on the same build, which the machine's
+shutdown cut off before its DRC, LVS and record checks ended.
+v1_9 is release 1.5's build: the whole flow again from an empty
+``build/`` at ``222f917``, with v1_8's flow changes. Its stages up to
+detailed routing equal v1_8's; its row is the fourth ECO round's
+extraction, and the finish stage split one clock leaf and upsized no
+driver. v1_9_signoff is its whole sign-off run with the extra rules (WNS
+func's, shift +0.288 ns; hold fast's), and v1_9_release the release run
+on the same build.
 
 Hold is not repaired before the clock tree, so the placed hold figures only
 show what the tree and hold repair will have to fix. The trial_route figures
@@ -185,5 +213,14 @@ Records
   v1_7_first, v1_7_second, v1_7_signoff, v1_7_release): the output stage's
   RSZ-3006 and its port misses at global route, the ECO rounds at +0.002
   ns, and the sign-off and release runs.
+* `Core ring at the wide-line space: release 1.5's first build <v1_8.rst>`_
+  (v1_8, v1_8_first, v1_8_second, v1_8_third, v1_8_signoff,
+  v1_8_release): the ring's 5 um space, RSZ-0074 in timing repair, the
+  macro input's slew and the capture register's load, the finish stage's
+  upsizing, the sign-off run and the release run that was cut off.
+* `Release 1.5 build: the whole flow from an empty build/ <v1_9.rst>`_
+  (v1_9, v1_9_signoff, v1_9_release): the rebuild at ``222f917``, its ECO
+  rounds, the antenna deck with diodes by layer, and the sign-off and
+  release runs.
 * `Outline at RTL freeze <freeze.rst>`_: routed cell and macro area, core and
   die.

@@ -9,15 +9,22 @@ to a separate T2 modulator over a byte bus with a forwarded 57.5 MHz clock. The
 chip has about 35,000 logic cells with scan and eight SRAM macros inside a
 60-pad ring, and it is implemented flat as one level, `yeppoon_chip`.
 
-<img src="runs/v1_7.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_7">
+<img src="runs/v1_9.png" width="360" alt="routed yeppoon_chip with seal ring and fill, run v1_9">
 
-**Release 1.4 is signed off.** It repairs one more fault of the RTL that
-showed at the chip's ports: a tick in the first cycles after `SCHED_EN` is
-set again sent the bank of an allocation that had finished before
-`SCHED_EN` fell. Its build, run `v1_7`, passed the whole sign-off run
-(SIGNOFF PASS, 29 checks passed) at 42.70 mW on the bench's workload
-against the goal of at most 55.0 mW, at 51.90% utilization; see
-Release 1.4 below and [runs/v1_7.rst](runs/v1_7.rst).
+**Release 1.5 is signed off.** It moves the core ring's `VDD` and `VSS`
+halves 5 um apart, the kit's space beside TopMetal2 lines wider than 5 um
+(rule TM2.bR), which the rings of earlier releases broke, and the whole sign-off run
+now checks the kit's extra rules, that one among them. Its build, run
+`v1_9`, ran the whole flow from an empty `build/` and passed the whole
+sign-off run with those rules (SIGNOFF PASS, 29 checks passed) and the
+release run at 42.76 mW on the bench's workload against the goal of at
+most 55.0 mW, at 51.92% utilization; see Release 1.5 below and
+[runs/v1_9.rst](runs/v1_9.rst).
+
+**Release 1.4 is signed off** at 42.70 mW and 51.90% utilization, with
+one more repair of the RTL at the chip's ports ([runs/v1_7.rst](runs/v1_7.rst)).
+Its core ring breaks the kit's recommended rule TM2.bR, as do those of
+releases 1.0 to 1.3 (Release 1.5 below).
 
 **Release 1.3 is signed off** at 42.53 mW and 51.78% utilization, with
 the repairs of three faults of the RTL at the chip's ports
@@ -42,17 +49,18 @@ buffers such a driver; see Release 1.0 below and
 
 ## Targets and results
 
-Figures of release 1.4 come from run `v1_7`; those of release 1.3 are in
+Figures of release 1.5 come from run `v1_9`; those of release 1.4 are in
+[runs/v1_7.rst](runs/v1_7.rst), release 1.3's in
 [runs/v1_6.rst](runs/v1_6.rst), release 1.2's in
 [runs/v1_4.rst](runs/v1_4.rst) and release 1.1's in
 [runs/v1_1.rst](runs/v1_1.rst).
 
-| target | specification | measured in run v1_7 | from |
+| target | specification | measured in run v1_9 | from |
 |---|---|---|---|
-| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.70 mW (run v1_6: 42.53): clock 9.54, registers 9.63, pads 22.01, logic 0.84, macros 0.69 | sign-off |
-| core clock, setup | 8.696 ns, slow corner, every mode | met: +0.002 ns in func and bist, +0.855 ns in shift | sign-off |
-| hold | every mode, slow and fast corners | met, +0.046 ns (func at fast, `u_sched.share_err_event` to `u_format.if_count[4]`; run v1_6: +0.014) | sign-off |
-| clock-pin slew | at most 150 ps at typical | 136.7 ps at `u_sched.alloc_cycles[3]` (run v1_6: 127.1); the finish stage split no leaf | sign-off |
+| power on the workload | at most 55.0 mW, typical corner (release 1.2's goal) | 42.76 mW (run v1_7: 42.70): clock 9.57, registers 9.63, pads 22.01, logic 0.86, macros 0.69 | sign-off |
+| core clock, setup | 8.696 ns, slow corner, every mode | met: +0.205 ns in func and bist, +0.288 ns in shift (run v1_7: +0.002, +0.855) | sign-off |
+| hold | every mode, slow and fast corners | met, +0.039 ns (at fast, `u_q1.u_port.rdata[33]` to `u_q1.u_port.macro_bist_addr[3]`; run v1_7: +0.046) | sign-off |
+| clock-pin slew | at most 150 ps at typical | 118.8 ps at `u_sched.alloc_number[0]` (run v1_7: 136.7); the finish stage split one leaf | sign-off |
 | slew, capacitance, fanout | the kit's limits | met on every pin, in every mode | sign-off |
 | antennas | the kit's rules | met by the router's count; every SRAM input within 90% of the limit with the macro's own wiring added | sign-off, make final-checks |
 | size | about 31,000 cells with scan | 5,983 scan flops and 53 clock gates; 41,189 cells at synthesis, 31,864 without buffers and ties | synthesis |
@@ -62,11 +70,11 @@ Figures of release 1.4 come from run `v1_7`; those of release 1.3 are in
 | memory BIST | at most 6,000 cycles | 5,132 | bench bist |
 | SRAM read path | every read lands directly in its capture register | met: 432 of 432 bits | make final-checks |
 | scan chains | 4, balanced within 5% | 1,496 / 1,496 / 1,496 / 1,495, shift simulation passes on the final netlist | make final-checks |
-| utilization | 52% routed, within one point | met: 51.90% (cells 717,394 um2; run v1_6 51.78%) | make final-checks |
+| utilization | 52% routed, within one point | met: 51.92% (cells 718,140 um2; run v1_7 51.90%) | make final-checks |
 | outline | die 2,824.80 x 2,275.56 um, frozen | 6,428,002 um2 | sign-off |
-| static IR drop | at most 3% per rail | 0.65% (7.80 mV) on VDD, 0.56% on VSS, at 42.70 mW | sign-off |
+| static IR drop | at most 3% per rail | 0.70% (8.34 mV) on VDD, 0.57% on VSS, at 42.76 mW | sign-off |
 | keep-out | 250 x 250 um, no cells or routing | nothing inside on the database or the GDS | make final-checks |
-| DRC, LVS | clean | clean (the kit's deck, density included; LVS 27 of 27) | sign-off |
+| DRC, LVS | clean | clean: the kit's deck with its extra rules (TM2.bR among them) and density, 863 rules; LVS 27 of 27 | sign-off |
 
 The runs are recorded in [runs/](runs/README.rst).
 
@@ -119,11 +127,14 @@ antenna ratios with the macros' own wiring, the scan shift and the SRAM
 read path on the final netlist, each also on a bad input but the antenna
 ratios, which were seen to fail on run v1_3's database), builds the
 hand-off views and then runs the whole sign-off run, 44 minutes on 8
-threads on an otherwise idle machine (the rebuild of run `v1_1`); `make
+threads on an otherwise idle machine (the rebuild of run `v1_1`), and 57
+to 58 minutes with the kit's extra rules (runs v1_8 and v1_9); `make
 signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change
 that moves its figures. From an empty `build/` the flow took 72 minutes to
 the GDS on 8 threads on an otherwise idle machine, and 108 minutes beside
-other runs (both builds of run `v1_1`).
+other runs (both builds of run `v1_1`); `make final-checks` from an
+empty `build/`, the four ECO rounds and the final checks included, took
+2 hours 20 minutes on 8 threads in run v1_9.
 
 `make power-report` breaks the power of the last whole sign-off run down
 by clock, unit, cell level and register group (`scripts/power/`), and
@@ -156,6 +167,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
+| 1.5 | see below | `v1_9` (earlier build `v1_8`) | SIGNOFF PASS with the extra rules, release run passed |
 | 1.4 | `7e90a91` | `v1_7` | SIGNOFF PASS, release run passed |
 | 1.3 | `3ada56f` | `v1_6` (earlier build `v1_5`) | SIGNOFF PASS, release run passed |
 | 1.2 | `73355be` | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
@@ -180,6 +192,11 @@ its checks rest on besides full proofs and extractions:
   verified by the crossings check. The table below names what stands in
   for each.
 - Static IR drop leaves out the pads' own current.
+- A release run of a design of over 10,000 cells leaves out the kit's
+  extra rules, TopMetal2's wide-line space TM2.bR among them; the whole
+  sign-off run runs them since release 1.5. The DRC check does not count
+  the Pad.fR markers where the kit's bond pad meets its I/O cell (788 in
+  run v1_9).
 - The `antenna` check is the router's `check_antennas`, which leaves out
   the wiring inside the SRAMs that their LEF gives for each input
   (`ANTENNAMAXAREACAR`, up to 70 of the limit of 200 on the address pins).
@@ -248,10 +265,66 @@ joins it, then found three SRAM address inputs at 213 to 261 against 200,
 which the router's check and sign-off had passed; the diodes of run v1_4
 come from it ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
 
+## Release 1.5
+
+Release 1.5 is **signed off**. It changes the layout and the flow
+against release 1.4; the RTL is release 1.4's.
+
+- The core ring. Its `VDD` and `VSS` halves, 10 um wide, stand 5 um
+  apart in place of 2 um. The kit's recommended rule TM2.bR asks for 5 um
+  beside a TopMetal2 line wider than 5 um over a parallel run of more
+  than 50 um, and the rings of releases 1.0 to 1.4 broke it on the south
+  and north sides, where the ring is on TopMetal2. The ring is now 29.5 um deep of
+  the 40 um that the floorplan leaves it.
+- Sign-off. The configuration turns on the kit's extra rules
+  (`[decks] extra_rules`), TM2.bR among them, so that every whole
+  sign-off run checks them. A release run leaves them out on a design of
+  this size, as the sign-off command does.
+- The ECO rounds. Timing repair that stops on RSZ-0074 runs again on
+  placement estimates, as `repair_design` already did, and a macro input
+  over its slew limit gets a buffer beside its driver.
+- The finish stage. A driver over its capacitance limit on the last ECO
+  round's slow extraction takes the next drive strength and is placed and
+  routed again with the clock leaves' buffers.
+
+Run v1_8 was the release's first build ([runs/v1_8.rst](runs/v1_8.rst)).
+It started from an empty `build/` at `581e6ea` and was started three
+times: the fourth ECO round stopped on RSZ-0074 in timing repair, and two
+partial sign-off runs (`--only electrical`) then failed on a macro
+input's slew (u_q0's `A_MEN`, 0.6175 ns against 0.5952) and a capture
+register's load (u_q3's `rdata[10]`, 311.5 fF against 300), one each
+after the second and third starts. Each flow change above came from one
+of these. Its whole sign-off run passed (setup +0.163 ns, hold +0.045
+ns); its release run was cut off by the machine's shutdown before its
+DRC, LVS and record checks ended, and the build was lost.
+
+Run v1_9 is the release's build ([runs/v1_9.rst](runs/v1_9.rst)). It ran
+the whole flow in one start from an empty `build/` at `222f917`, whose
+flow files are the release's, on 8 threads: `make final-checks` took 2
+hours 20 minutes. Synthesis to detailed routing gave run v1_8's figures
+to the last digit; the ECO rounds did not, since their first round's
+extraction came out as in run v1_8's first start and not as in its later
+ones. `signoff run signoff/yeppoon_chip.toml -j 8 --out
+build/signoff/full --record` on its final database took 58 minutes and
+ended in SIGNOFF PASS with 29 checks passed: setup +0.205 ns in func and
+bist and +0.288 ns in shift, hold +0.039 ns, no electrical miss,
+clock-pin slew 118.8 ps, 42.76 mW, IR drop 0.70%, DRC clean on 863 rules
+with density, TM2.bR among them, and LVS 27 of 27. The DRC check notes
+788 Pad.fR markers where the kit's bond pads meet its I/O cells, which it
+does not count. Its figures are in `runs/signoff.csv` (commit `699b64b`,
+which adds only that file and the pad list). The release run on the same build at `699b64b`, `signoff run
+signoff/yeppoon_chip.toml --release -j 8 --out build/signoff/release`,
+took 31 minutes and ended in SIGNOFF PASS with 30 checks passed, the
+record check on all 20 figures among them, and no check not run; its DRC
+left the extra rules out, as the sign-off command does on a release of
+this size.
+
 ## Release 1.4
 
 Release 1.4 is tagged `v1.4` at commit `7e90a91`, and it is **signed
-off**. It changes two things against release 1.3:
+off**. Its core ring breaks the kit's recommended rule TM2.bR, which its
+sign-off runs did not check (Release 1.5 above). It changes two things
+against release 1.3:
 
 - The RTL. The formatter holds both banks' ready flags clear while
   `SCHED_EN` is clear. Release 1.3 cleared a bank's flag only at a tick's
@@ -403,14 +476,29 @@ needs a reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
-- Setup in func and bist is met by +0.002 ns at the slow corner on the
-  scheduler's budget step (`g_lane[2].u_lane.budget[3]` to `budget[14]`),
-  the thinnest margin of any release (run v1_6: +0.110 ns). The ECO's
-  timing repair, with a setup margin of 0.15 ns, ended its fourth round at
-  +0.002 ns on its own extraction and got no further.
+- The TopMetal2 wide-line rule TM2.bR is checked by the whole sign-off
+  run only: a release run leaves the kit's extra rules out on a design of
+  over 10,000 cells. The rings of releases 1.0 to 1.4 broke it at 2 um,
+  which no run of those releases showed.
+- Setup in func and bist is met by +0.205 ns at the slow corner on the
+  scheduler's budget step (`g_lane[2].u_lane.budget[4]` to `budget[14]`)
+  in run v1_9 (run v1_8: +0.163 ns on the floor step; run v1_7: +0.002
+  ns). The ECO's timing repair works to a setup margin of 0.15 ns on its
+  own extraction.
+- The ECO rounds do not repeat exactly. The first ECO round ran four
+  times, in run v1_8's three starts (on one routed database) and in run
+  v1_9 (on its own, whose stage figures equal v1_8's to the last digit),
+  and its extraction after the round's detailed routing came out at
+  setup +0.121 ns twice (v1_8's first start and v1_9) and +0.133 ns twice
+  (v1_8's second and third starts). v1_8's first and second starts
+  legalised the same cells to the same places. The later rounds and the
+  final figures then differ (run v1_9 against run v1_8: setup +0.205
+  against +0.163 ns, hold +0.039 against +0.045 ns). The cause was not
+  looked for, so a rebuild of a release can end with figures other than
+  its record's.
 - The gated branches spread the `clk_core` insertion at the slow corner
-  from 2.46 to 3.24 ns on run v1_7's final extraction (0.78 ns; run v1_6
-  0.77 ns), because each gate hangs on its own tap with the tree stage's
+  from 2.46 to 3.25 ns on run v1_9's final extraction (0.79 ns; run v1_8
+  0.79 ns), because each gate hangs on its own tap with the tree stage's
   placement estimate. The registers on port paths stay within 0.08 ns,
   and the clocks check passes.
 - A gate's leaf net can span registers that lie far apart, and the tree
@@ -418,26 +506,38 @@ needs a reason from a report, a review or a failing test.
   clock pins over 140 ps at the typical corner a buffer of their own,
   after the ECO's hold repair and with no hold repair following it. Run
   v1_6 needed one such buffer, which left hold at +0.014 ns; run v1_7
-  needed none.
+  needed none, and runs v1_8 and v1_9 one each (`u_sched.alloc_cycles[3]`
+  and `[5]` at 157 and 153 ps), with hold at +0.045 and +0.039 ns after
+  it. The same stage upsizes a driver over its capacitance limit on the
+  last round's slow extraction (one capture register in run v1_8, none in
+  run v1_9), judged with the typical Liberty's
+  limits, which for the kit's cells are the slow corner's, and with no
+  timing repair following it.
 - The macro leads move between the tree stage and the final extraction,
   in run v1_7 down by up to 0.30 ns on the queue macros, and the ECO's
   ladder chooses each cell on an estimate of the next extraction. The
-  final leads of run v1_7 are 0.422 to 0.612 ns against the final checks'
-  0.3 to 0.7 ns.
+  final leads of run v1_9 are 0.316 to 0.563 ns against the final checks'
+  0.3 to 0.7 ns; `u_hist`'s 0.316 ns is 16 ps inside the window (run v1_8:
+  0.308 to 0.567 ns; run v1_7: 0.422 to 0.612 ns).
 - The cause of RSZ-0074 in the fourth ECO round is not found. The global
   routes of nets that timing repair rebuilt do not reach all their loads,
   also after they are brought up to date, so that round's second
-  `repair_design` runs on placement estimates, in runs v1_6 and v1_7.
+  `repair_design` runs on placement estimates, in runs v1_6 and v1_7. In
+  the first start of run v1_8 the timing repair itself stopped on it,
+  also with the net dont_touch and with buffering left out; it now runs
+  again on placement estimates, which the later starts and run v1_9 did
+  not need.
 - The flow's own electrical reports count antenna diodes as fanout, so
-  run v1_7's last ECO round lists two drivers over the limit of 8 (a
-  clock trunk buffer with six loads and four diodes, and a repair buffer
-  with five loads and five diodes) that sign-off, which counts diodes as
-  capacitance only, passes.
+  an ECO round can list drivers over the limit of 8 that sign-off, which
+  counts diodes as capacitance only, passes: one in run v1_8's last round
+  (`fanout4733`, eight loads and one diode), two in run v1_7's and none
+  in run v1_9's.
 - The ECO's first round reroutes nets whose driver or load it moved, and
   the incremental global router, beside every routed net, takes some of
   them round a macro when the channels between facing macros are full.
-  On the final database `scripts/detours.py` counts 20 nets longer than
-  twice their pins' half-perimeter plus 200 um in run v1_7 (run v1_6: 20,
+  On the final database `scripts/detours.py` counts 27 of 40,760 nets
+  longer than twice their pins' half-perimeter plus 200 um in run v1_9
+  (run v1_8: 23, run v1_7: 20, run v1_6: 20,
   run v1_1: 42).
   Keeping logic out of those channels at placement removed the detours but
   was not adopted (run `channel_block`, [runs/channel_block.rst](runs/channel_block.rst)).
@@ -446,10 +546,11 @@ needs a reason from a report, a review or a failing test.
   three address inputs that it marked in run v1_3. Standard-cell nets get
   a diode only when the router counts them over 200. The kit's antenna
   deck, with a diode or driver counted only from the layer that joins it,
-  finds one gate input on run v1_7's GDS at a cumulative ratio of 200.56
-  against 200 (`_62441_`, an `sg13g2_a21oi_1` at x = 1,168 um, y = 1,281
-  um), which the router's count and sign-off's antenna check pass (run
-  v1_6: none).
+  finds one gate input on run v1_9's GDS at a cumulative ratio of 200.46
+  against 200 (the hold buffer `hold7752`, an `sg13g2_dlygate4sd3_1` at
+  x = 699 um, y = 575 um, on `u_core.queue_wdata[16]`), which the
+  router's count and sign-off's antenna check pass (run v1_7: one at
+  200.56; run v1_6: none; run v1_8 was not checked).
 - Two mutants survive, the lost resets of `u_rx1.bit_count_reg` and
   `u_time.pps_event_reg`: no output can differ, for the reasons in
   [runs/closure_clean.rst](runs/closure_clean.rst). The bars allow them
