@@ -167,7 +167,7 @@ Fresh clones do not carry tags, so each release is named by its commit.
 
 | release | commit | run | sign-off |
 |---|---|---|---|
-| 1.5 | see below | `v1_9` (earlier build `v1_8`) | SIGNOFF PASS with the extra rules, release run passed |
+| 1.5 | `bec7092` | `v1_9` (earlier build `v1_8`) | SIGNOFF PASS with the extra rules, release run passed |
 | 1.4 | `7e90a91` | `v1_7` | SIGNOFF PASS, release run passed |
 | 1.3 | `3ada56f` | `v1_6` (earlier build `v1_5`) | SIGNOFF PASS, release run passed |
 | 1.2 | `73355be` | `v1_4` (earlier builds `v1_2`, `v1_3`) | SIGNOFF PASS, release run passed |
@@ -267,8 +267,9 @@ come from it ([runs/macro_antennas.rst](runs/macro_antennas.rst)).
 
 ## Release 1.5
 
-Release 1.5 is **signed off**. It changes the layout and the flow
-against release 1.4; the RTL is release 1.4's.
+Release 1.5 is tagged `v1.5` at commit `bec7092`, and it is **signed
+off**. It changes the layout and the flow against release 1.4; the RTL is
+release 1.4's.
 
 - The core ring. Its `VDD` and `VSS` halves, 10 um wide, stand 5 um
   apart in place of 2 um. The kit's recommended rule TM2.bR asks for 5 um
